@@ -299,7 +299,8 @@ Word   Bits     Field
 =====  =======  ==========================================================
 
 Counters and flags clear when a ``START`` is accepted and hold after the search
-ends. In idle, words 2 to 5 describe the last search.
+ends. Counters wrap at their width, so on a search long enough to wrap them the
+issued count holds modulo 2^32. In idle, words 2 to 5 describe the last search.
 
 ``BINS`` (0x86, length ``n / 2``): word ``i`` holds the noncoherent sum of bin
 ``b0 + 2i`` in bits 15:0 and of bin ``b0 + 2i + 1`` in bits 31:16.
@@ -355,7 +356,9 @@ command order, and a packet is never split by another.
   command that arrived during the search their order is free.
 - ``START`` after ``READ_BINS`` waits until the last ``BINS`` word has been read
   from the noncoherent banks, so a new search never overwrites a read-out. It
-  does not wait for the host to take the words.
+  does not wait for the host to take the words. The start lead is measured when
+  ``START`` executes, so a host that holds ``res_ready`` low through a long
+  read-out must leave more than five blocks of lead.
 - ``READ_BINS`` or ``STATUS`` after the last ``PEAKS`` of a search see the banks
   and counters of that search.
 - ``ABORT`` while ``START`` is armed cancels it. ``CONFIG`` or ``WINDOW`` then
@@ -379,6 +382,8 @@ Integration rules:
 - ``pll_clk`` may be stopped only after ``rate_ack`` has fallen.
 - ``rate_sel`` may rise only once ``pll_clk`` runs at its frequency.
 - ``fe_clk`` runs whenever ``rst_n`` is high.
+- ``rate_sel`` must be low when ``rst_n`` is released with ``pll_clk`` stopped,
+  since the core clock only starts on the selected source.
 
 A search continues across a switch. Blocks keep their timing, so a search that
 needs more cycles than a low-rate block gives discards blocks, and the counters
@@ -403,7 +408,8 @@ It
 
 - empties both FIFOs and drops a partly received command,
 - drops every command received but not yet executed, and stops a ``READ_BINS``
-  that is being read out,
+  that is being read out. A command that the core reads within three core cycles
+  of ``host_rst_n`` falling, before the reset has crossed, is still executed,
 - drops every response that is queued or partly sent, ``PEAKS`` included,
 - leaves the search, the configuration, the window table and both banks alone.
 
