@@ -1,0 +1,13 @@
+gps_correlator
+==============
+
+GPS L1 C/A correlator block for the handset's assisted-GNSS receiver, in
+sky130hd.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
