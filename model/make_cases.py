@@ -1,0 +1,786 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files (tests/cases/*.hex) from the reference model."""
+
+import argparse
+import itertools
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, READY_HIGH, READY_LOW,
+                          READY_RANDOM, RESET_BOTH, RESET_CORE, RESET_HOST, VALID_ALWAYS,
+                          VALID_RANDOM, Script)
+from gps_model import (BIN_ADDRESSES, CODE_PHASES, MASK32, OP_ABORT, OP_START, OP_STATUS,
+                       Config, Correlator, Expected, SearchPlan, Window, abort_words,
+                       config_words, header, read_bins_words, run_search, start_words,
+                       status_words, window_words)
+from signal_source import Satellite, SignalSource, code_rate_word, doppler_word, true_bin
+
+COMMAND = "make cases (python3 model/make_cases.py)"
+
+# A rate switch settles within 4 cycles of each clock
+SETTLE_NS = 4 * 12.219 + 4 * 30.547 + 1.0
+
+
+class Run:
+    """One bench run: the script, the model that predicts it, and the block the
+    bench is at when each step runs, as far as the plan can tell."""
+
+    def __init__(self, name, rate="high", watchdog_us=1000, pll_run=None):
+        rate_sel = 1 if rate == "high" else 0
+        pll_run = (rate == "high") if pll_run is None else pll_run
+        self.name = name
+        self.rate = rate
+        self.script = Script(name, COMMAND, watchdog_us, rate_sel, 1 if pll_run else 0)
+        self.model = Correlator(rate)
+        self.tag = 0x30
+        self.now = 0.0
+        self.pending = None
+        self.search_end = None
+
+    def next_tag(self):
+        self.tag = (self.tag + 0x17) & 0xFF
+        return self.tag
+
+    # Time
+
+    def at(self, block, fraction=0.5, deadline=False):
+        self.script.wait_block(block, fraction, deadline)
+        self.now = max(self.now, block + fraction)
+
+    def drain(self, until=None):
+        """Wait for every expected result, by block until or within two blocks.
+
+        While PEAKS are expected from a running search, only the command
+        responses are waited for.
+        """
+        if until is None:
+            self.script.drain(drain_time(2), responses_only=self.pending is not None)
+            self.now += 0.5
+        else:
+            self.script.drain(drain_time(max(until - self.now, 0) + 4))
+            self.now = max(self.now, until)
+
+    def wait_result(self, until):
+        self.script.wait_result(drain_time(max(until - self.now, 0) + 4))
+        self.now = max(self.now, until)
+
+    def wait_ns(self, ns):
+        self.script.wait_ns(ns)
+        self.now += ns / BLOCK_NS
+
+    @property
+    def block(self):
+        return int(self.now)
+
+    # Commands
+
+    def command(self, words, wait=True):
+        responses = self.model.command(words, self.block)
+        self.script.send(words, wait)
+        for packet in responses:
+            self.script.expect(packet)
+        return responses
+
+    def status(self, wait=True, **options):
+        tag = self.next_tag()
+        self.script.send(status_words(tag), wait)
+        self.script.expect(self.model.status(tag, **options))
+
+    def configure(self, config, windows):
+        self.command(config_words(self.next_tag(), config.coherent_blocks,
+                                  config.noncoherent_count, config.mode,
+                                  config.dump_gap_blocks, config.dump_shift))
+        for index, window in sorted(windows.items()):
+            self.command(window_words(self.next_tag(), index, window.prn, window.phase,
+                                      window.doppler, window.code_rate, window.bins))
+
+    def start(self, start, source):
+        """START now; samples of the whole search come from source."""
+        plan = SearchPlan(self.model.config, self.model.windows)
+        last = plan.last_block(start)
+        self.script.blocks(source, start, last - start + 1)
+        responses = self.command(start_words(self.next_tag(), start))
+        assert not responses, f"{self.name}: START at block {self.block} refused"
+        self.search_end = end_block(plan, start, self.rate)
+        return plan
+
+    def expect_peaks(self, discards=()):
+        """The running search's PEAKS are expected from here on; the model ends
+        the search at done()."""
+        self.pending = self.model.search_result(self.script.block_data(), discards)
+        for packet in self.pending.packets:
+            self.script.expect(Expected(packet), search=True)
+        return self.pending
+
+    def done(self):
+        self.model.complete(self.pending)
+        self.pending = None
+
+    def finish(self, discards=()):
+        result = self.expect_peaks(discards)
+        self.done()
+        return result
+
+    def read_bins(self, first, count, wait=True):
+        self.command(read_bins_words(self.next_tag(), first, count), wait)
+
+    def write(self, directory):
+        self.script.write(os.path.join(directory, f"{self.name}.hex"))
+
+
+def end_block(plan, start, rate):
+    """Block by which the search has surely sent its PEAKS."""
+    config = plan.config
+    cycles = 320 if rate == "high" else 128
+    coarse = config.mode == 0
+    sweep = 256 if coarse else 120
+    dump = (BIN_ADDRESSES if coarse else plan.used_bins) // 4
+    backlog = 2 * sweep if (coarse and rate == "low") else 0
+    after = 1 + (sweep + backlog + dump + 200) / cycles
+    return plan.last_block(start) + math.ceil(after) + 1
+
+
+def drain_time(blocks):
+    return int(blocks * BLOCK_NS)
+
+
+def fine_window(satellite, start, target_bin, bins):
+    """A window with a satellite's true code phase at target_bin at the start block."""
+    q0 = true_bin(satellite, start)
+    phase = int(math.floor(q0)) - target_bin
+    return Window(satellite.prn, phase % CODE_PHASES, doppler_word(satellite.doppler_hz),
+                  code_rate_word(satellite.code_rate), bins)
+
+
+def code_phase_for(start, half_chips):
+    """Code phase in samples that puts a signal at half_chips in a search from start."""
+    return 64 * start - 8 * half_chips
+
+
+# Runs
+
+def workload():
+    run = Run("workload", "high", watchdog_us=400)
+    start = 7
+    satellite = Satellite(12, code_phase_for(start, 1227.4), doppler_hz=2250.0, amplitude=0.9)
+    source = SignalSource([satellite], noise=1.0, seed=11)
+    config = Config(coherent_blocks=8, noncoherent_count=2, mode=0, dump_gap_blocks=2,
+                    dump_shift=5)
+    entry = Window(12, 0, doppler_word(2250.0), code_rate_word(satellite.code_rate), 0)
+    run.script.note("workload: coarse search at high rate, PRN 12")
+    run.at(1)
+    run.configure(config, {0: entry})
+    run.start(start, source)
+    result = run.finish()
+    assert result.peak_bins[0] == (1227, 1228), result.peak_bins
+    run.at(start, 0.0)
+    run.script.figure_time("sustained_start_ns")
+    run.drain(run.search_end)
+    run.script.figure_time("sustained_end_ns")
+    run.status()
+    run.drain()
+    run.script.figure_rate("high", 320)
+    run.script.figure_lanes()
+    run.script.note("workload: read back every noncoherent sum")
+    run.read_bins(0, 2048)
+    run.drain(run.now + 6)
+    return run
+
+
+def fine_low():
+    run = Run("fine_low", "low", watchdog_us=500)
+    start = 8
+    satellites = [
+        Satellite(3, code_phase_for(start, 411.0), doppler_hz=1200.0, amplitude=1.3,
+                  code_rate=0.21 / 8),
+        Satellite(17, code_phase_for(start, 1503.0), doppler_hz=-3100.0, amplitude=1.3,
+                  code_rate=-0.13 / 8),
+        Satellite(22, code_phase_for(start, 77.0), doppler_hz=400.0, amplitude=1.3),
+        Satellite(30, code_phase_for(start, 1999.0), doppler_hz=-800.0, amplitude=1.3),
+    ]
+    source = SignalSource(satellites, noise=1.0, seed=23)
+
+    # Lanes 0 and 6 carry 120 bins, the most a low-rate block allows
+    sizes = [60, 4, 40, 60, 8, 28, 60, 12, 60, 60, 48, 56, 60, 36, 60, 20]
+    windows = {}
+    for index, bins in enumerate(sizes):
+        if index in (5, 13):
+            windows[index] = Window(9, (173 * index) % CODE_PHASES, doppler_word(-1500.0),
+                                    code_rate_word(-1500.0 / 1575.42e6), bins)
+        else:
+            windows[index] = fine_window(satellites[index % 4], start,
+                                         (bins * (index % 3 + 1)) // 4, bins)
+    config = Config(coherent_blocks=4, noncoherent_count=3, mode=1, dump_gap_blocks=2,
+                    dump_shift=3)
+    run.script.note("fine_low: sixteen unequal windows at low rate")
+    run.at(1)
+    run.configure(config, windows)
+    run.at(2, deadline=True)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    run.script.figure_rate("low", 128)
+    run.script.figure_lanes()
+    run.read_bins(0, 256)
+    run.read_bins(1792, 128)
+    run.drain()
+    return run
+
+
+def idle():
+    run = Run("idle", "high", watchdog_us=400)
+    run.at(1)
+    run.status()
+    run.drain()
+    run.at(2, 0.0)
+    run.script.figure_time("idle_start_ns")
+    run.at(12, 0.0)
+    run.script.figure_time("idle_end_ns")
+    run.script.note("idle: ten idle blocks, then the block number and a search at a future block")
+    run.at(12)
+    run.status()
+    start = 26
+    satellites = [Satellite(5, code_phase_for(start, 800.0), doppler_hz=-1750.0, amplitude=0.8),
+                  Satellite(29, code_phase_for(start, 12.0), doppler_hz=2600.0, amplitude=0.8)]
+    source = SignalSource(satellites, noise=1.0, seed=31)
+    windows = {0: fine_window(satellites[0], start, 10, 24),
+               1: fine_window(satellites[1], start, 30, 40),
+               9: fine_window(satellites[0], start, 2, 16)}
+    config = Config(coherent_blocks=2, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    run.configure(config, windows)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    return run
+
+
+def rate_switch():
+    run = Run("rate_switch", "high", watchdog_us=500)
+    start = 7
+    satellites = [Satellite(14, code_phase_for(start, 300.0), doppler_hz=900.0, amplitude=0.8),
+                  Satellite(25, code_phase_for(start, 1700.0), doppler_hz=-2100.0, amplitude=0.8)]
+    source = SignalSource(satellites, noise=1.0, seed=41)
+    windows = {0: fine_window(satellites[0], start, 20, 60),
+               1: fine_window(satellites[1], start, 5, 32),
+               2: fine_window(satellites[0], start, 3, 8),
+               11: fine_window(satellites[1], start, 40, 60)}
+    config = Config(coherent_blocks=1, noncoherent_count=3, mode=1, dump_gap_blocks=6,
+                    dump_shift=0)
+    run.at(1)
+    run.configure(config, windows)
+    run.start(start, source)
+    run.expect_peaks()
+
+    # High to low in the gap after the first interval, STATUS words crossing
+    run.at(10)
+    run.script.note("rate_switch: high to low under traffic")
+    run.status(wait=False, rate_known=False)
+    run.status(wait=False, rate_known=False)
+    run.script.rate(0, SETTLE_NS)
+    run.model.rate = "low"
+    run.status(wait=False, rate_known=False)
+    run.wait_ns(150)
+    run.script.pll(False)
+    run.drain()
+    run.script.check_rate_ack(0)
+    run.status()
+    run.drain()
+
+    # Low to high in the gap after the second interval, PLL running first
+    run.at(17)
+    run.script.pll(True)
+    run.wait_ns(2000)
+    run.script.note("rate_switch: low to high under traffic")
+    run.status(wait=False, rate_known=False)
+    run.script.rate(1, SETTLE_NS)
+    run.model.rate = "high"
+    run.status(wait=False, rate_known=False)
+    run.drain()
+    run.script.check_rate_ack(1)
+    run.status()
+    run.drain(run.search_end)
+    run.done()
+    run.status()
+    run.drain()
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", "high", watchdog_us=400)
+    start = 7
+    satellites = [Satellite(8, code_phase_for(start, 1000.0), doppler_hz=3300.0, amplitude=0.8)]
+    source = SignalSource(satellites, noise=1.0, seed=51)
+    windows = {0: fine_window(satellites[0], start, 18, 36),
+               4: fine_window(satellites[0], start, 2, 8)}
+    config = Config(coherent_blocks=1, noncoherent_count=4, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    run.at(1)
+    run.configure(config, windows)
+    run.start(start, source)
+
+    # Reset in mid-search, with a STATUS response and a WINDOW command half across
+    run.at(9)
+    run.script.note("core_reset: rst_n during a search, packets crossing both ways")
+    run.script.ready(READY_LOW)
+    run.status()
+    run.wait_ns(500)
+    run.script.send(window_words(run.next_tag(), 3, 4, 100, 0, 0, 8), wait=False)
+    run.script.reset(RESET_CORE, after_results=3, after_commands=2, phase_ps=4321)
+    run.model.reset()
+    run.now = 0.0
+    run.script.ready(READY_HIGH)
+
+    # First access in the first cycle of cmd_ready, then a whole search
+    run.status()
+    run.drain()
+    start = 6
+    source = SignalSource(satellites, noise=1.0, seed=52)
+    run.at(1)
+    run.configure(config, windows)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    return run
+
+
+def host_reset():
+    run = Run("host_reset", "high", watchdog_us=600)
+    config = Config(coherent_blocks=1, noncoherent_count=1, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    satellite = Satellite(19, 0.0, doppler_hz=-600.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=61)
+    run.at(1)
+    run.configure(config, {})
+
+    def arm(start, target):
+        window = fine_window(satellite, start, target, 12)
+        run.command(window_words(run.next_tag(), 0, window.prn, window.phase, window.doppler,
+                                 window.code_rate, window.bins))
+        run.start(start, source)
+
+    start = 7
+    arm(start, 4)
+    for words_taken in range(3):
+        # The PEAKS wait in the result stream while the next search starts
+        run.script.ready(READY_LOW)
+        run.finish()
+        run.wait_result(run.search_end)
+        run.wait_ns(1500)
+        run.at(run.block + 1, 0.2, deadline=True)
+        start = run.block + 6
+        arm(start, 5 + words_taken)
+        # The START must have executed before the host reset, or it is lost with the link
+        run.wait_ns(1500)
+        run.script.note(f"host_reset: host_rst_n after {words_taken} words of a PEAKS packet")
+        run.script.reset(RESET_HOST, after_results=words_taken, phase_ps=1000 + 3000 * words_taken)
+        run.status(armed=True)
+        run.script.ready(READY_HIGH)
+        run.drain()
+
+    # Host reset in a STATUS response, the search going on
+    run.at(start, 0.2)
+    run.script.note("host_reset: host_rst_n after 3 words of a STATUS response")
+    run.script.ready(READY_LOW)
+    run.status()
+    run.wait_ns(400)
+    run.script.reset(RESET_HOST, after_results=3, phase_ps=7000)
+    run.script.ready(READY_HIGH)
+    run.status()
+    run.finish()
+    run.drain(run.search_end)
+
+    # A read-out cut by a host reset, then read again
+    run.script.note("host_reset: host_rst_n during BINS, then READ_BINS again")
+    run.script.ready(READY_LOW)
+    run.read_bins(0, 256)
+    run.wait_ns(1000)
+    run.script.reset(RESET_HOST, after_results=10, phase_ps=5000)
+    run.script.ready(READY_HIGH)
+    run.read_bins(0, 256)
+    run.status()
+    run.drain()
+    return run
+
+
+def both_resets(seed):
+    rate = "high" if seed == 1 else "low"
+    run = Run(f"both_resets_{seed}", rate, watchdog_us=400)
+    run.script.note(f"both_resets: random traffic at {rate} rate, then both resets")
+    run.at(1)
+    run.script.call(CALL_RANDOM_TRAFFIC, [20000])
+    run.script.reset(RESET_BOTH, phase_ps=3000 + 5000 * seed)
+    run.model.reset()
+    run.now = 0.0
+    run.script.ready(READY_HIGH)
+    run.script.valid(VALID_ALWAYS)
+    run.status()
+    run.drain()
+
+    # Reset at each host cycle of a STATUS crossing; seed 2 steps at another phase
+    expected = run.model.status(0)
+    steps = 16 if rate == "high" else 24
+    run.script.note(f"both_resets: reset swept over {steps} cycles of a command crossing")
+    run.script.call(CALL_RESET_SWEEP, [steps, 19231, 700 * seed, RESET_BOTH,
+                                       expected.words[1], expected.masks[1]])
+    run.script.epoch += steps
+    run.model.reset()
+    run.now = 0.0
+
+    # A short search after it all
+    start = 7
+    satellite = Satellite(2, code_phase_for(start, 640.0), doppler_hz=1000.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=70 + seed)
+    config = Config(coherent_blocks=1, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    run.at(1)
+    run.configure(config, {6: fine_window(satellite, start, 7, 20)})
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    return run
+
+
+def errors():
+    run = Run("errors", "high", watchdog_us=900)
+    run.at(1, 0.1)
+    run.status()
+
+    run.script.note("errors: unknown opcodes, payload dropped")
+    run.command([header(0x07, run.next_tag(), 2), 0x05000000, 0x12345678])
+    run.command([header(0x00, run.next_tag(), 0)])
+    run.command([header(0xFF, run.next_tag(), 1), header(OP_STATUS, 0x44, 0)])
+    run.status()
+
+    run.script.note("errors: wrong lengths, payload dropped")
+    run.command([header(0x01, run.next_tag(), 3), 0x00010001, 0x00000200,
+                 header(OP_STATUS, 0x45, 0)])
+    run.command([header(OP_STATUS, run.next_tag(), 1), header(OP_STATUS, 0x46, 0)])
+    run.command([header(OP_ABORT, run.next_tag(), 2), header(OP_ABORT, 0x47, 0),
+                 header(OP_STATUS, 0x48, 0)])
+    run.command([header(OP_START, run.next_tag(), 0)])
+    run.command([header(0x02, run.next_tag(), 5), 0x00010000, 0, 0, 8, 0])
+    run.command([header(0x06, run.next_tag(), 2), 0x00040000, 0])
+    run.status()
+
+    run.script.note("errors: fields out of range")
+    for fields in ((0, 1, 0, 2, 0, 0), (1, 0, 0, 2, 0, 0), (4096, 1, 0, 2, 0, 0),
+                   (1, 1, 0, 2, 0, 1 << 17), (1, 1, 0, 2, 0, 1 << 5), (1, 1, 0, 2, 0, 1 << 31)):
+        run.command(config_words(run.next_tag(), *fields))
+    for fields in ((0, 0, 5, 0, 0, 8, 0), (0, 33, 5, 0, 0, 8, 0), (0, 1, 2046, 0, 0, 8, 0),
+                   (0, 1, 2047, 0, 0, 8, 0), (0, 1, 5, 0, 0, 2, 0), (0, 1, 5, 0, 0, 64, 0),
+                   (0, 1, 5, 0, 0, 62, 0), (0, 1, 5, 0, 0, 8, 1 << 31),
+                   (0, 1, 5, 0, 0, 8, 1 << 12), (0, 1, 5, 0, 0, 8, 1 << 22)):
+        run.command(window_words(run.next_tag(), *fields))
+    run.command([header(0x02, run.next_tag(), 4), 0x00010005, 0, 0, 0x108])
+    for first, count in ((2, 4), (0, 6), (0, 0), (2044, 8), (0, 4092)):
+        run.read_bins(first, count)
+    run.status()
+
+    run.script.note("errors: fine START with no window on")
+    run.at(2, 0.1)
+    config = Config(coherent_blocks=1, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    run.command(config_words(run.next_tag(), 1, 2, 1, 2, 0))
+    run.command(start_words(run.next_tag(), 8))
+    run.status()
+
+    run.script.note("errors: START block not ahead by 5 to 2^31 - 1")
+    start = 10
+    satellite = Satellite(27, code_phase_for(start, 950.0), doppler_hz=-2300.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=81)
+    windows = {0: fine_window(satellite, start, 9, 20), 7: fine_window(satellite, start, 1, 4)}
+    run.configure(config, windows)
+    run.at(3, 0.1, deadline=True)
+    for lead in (0, 1, 2, 3, 4, 2**31, 2**32 - 1):
+        run.command(start_words(run.next_tag(), (3 + lead) % 2**32))
+
+    run.script.note("errors: commands in the wrong state, under back-pressure")
+    run.script.ready(READY_RANDOM, 40)
+    run.script.valid(VALID_RANDOM, 60)
+    run.at(4, 0.1, deadline=True)
+    run.start(start, source)
+    run.command(start_words(run.next_tag(), start + 1))
+    run.status(armed=True)
+    run.at(start, 0.3)
+    run.command(config_words(run.next_tag(), 3, 1, 0, 1, 4))
+    run.command(window_words(run.next_tag(), 0, 5, 0, 0, 0, 60))
+    run.read_bins(0, 64)
+    run.command(start_words(run.next_tag(), start + 9))
+    run.status()
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    run.script.ready(READY_HIGH)
+    run.script.valid(VALID_ALWAYS)
+
+    run.script.note("errors: ABORT during a search, while armed and in idle")
+    run.at(run.block + 1, 0.1, deadline=True)
+    start = run.block + 6
+    run.start(start, source)
+    run.at(start + 1, 0.3)
+    run.command(abort_words(run.next_tag()))
+    run.status()
+    run.drain()
+    run.at(start + 2, 0.1, deadline=True)
+    run.command(abort_words(run.next_tag()))
+    run.status()
+    start = run.block + 12
+    run.start(start, source)
+    run.command(abort_words(run.next_tag()))
+    run.status()
+    run.drain()
+
+    # No PEAKS may come from the cancelled search
+    run.at(start + 3, 0.1)
+    run.script.note("errors: READ_BINS then START with res_ready low")
+    start = run.block + 6
+    satellite = Satellite(10, code_phase_for(start, 333.0), doppler_hz=700.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=82)
+    coarse = Config(coherent_blocks=1, noncoherent_count=2, mode=0, dump_gap_blocks=2,
+                    dump_shift=2)
+    run.configure(coarse, {0: Window(10, 0, doppler_word(700.0), 0, 0)})
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    start = run.block + 14
+    satellite = Satellite(27, code_phase_for(start, 950.0), doppler_hz=-2300.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=83)
+    windows = {0: fine_window(satellite, start, 9, 20), 7: fine_window(satellite, start, 1, 4)}
+    run.configure(config, windows)
+
+    # STATUS keeps the mode of the last search until the next START
+    run.status()
+    run.drain()
+    run.script.ready(READY_LOW)
+    run.at(run.block + 1, 0.1, deadline=True)
+    run.read_bins(0, 2048)
+    run.start(start, source)
+    run.finish()
+    run.wait_ns(2 * BLOCK_NS)
+    run.script.ready(READY_HIGH)
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    return run
+
+
+def saturation():
+    run = Run("saturation", "high", watchdog_us=600)
+    run.script.note("saturation: noncoherent sums past 16 bits, banks from random contents")
+    run.at(1)
+
+    # Only the strong bin passes 65535, in the second interval
+    start = 7
+    satellite = Satellite(31, code_phase_for(start, 1500.0), doppler_hz=1800.0, amplitude=3.0)
+    source = SignalSource([satellite], noise=0.4, seed=91)
+    config = Config(coherent_blocks=8, noncoherent_count=3, mode=0, dump_gap_blocks=2,
+                    dump_shift=4)
+    run.configure(config, {0: Window(31, 0, doppler_word(1800.0), 0, 0)})
+    run.start(start, source)
+    result = run.finish()
+    assert result.peak_bins[0][0] == 1500 and result.noncoherent[1500] == 65535
+    assert result.noncoherent[result.peak_bins[0][1]] < 65535
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(2032, 16)
+    run.read_bins(1488, 24)
+    run.read_bins(0, 64)
+    run.drain()
+
+    # Every interval's power saturates as well, and saturated bins tie
+    start = run.block + 7
+    satellite = Satellite(31, code_phase_for(start, 700.0), doppler_hz=1800.0, amplitude=3.0)
+    source = SignalSource([satellite], noise=0.4, seed=92)
+    run.configure(Config(coherent_blocks=3, noncoherent_count=3, mode=0, dump_gap_blocks=2,
+                         dump_shift=0), {})
+    run.start(start, source)
+    result = run.finish()
+    first, second = result.peak_bins[0]
+    assert result.noncoherent[first] == 65535 and result.noncoherent[second] == 65535
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(2032, 16)
+    run.read_bins(688, 24)
+    run.drain()
+    return run
+
+
+def coarse_low_discards(plan, start, design, latency, overhead, free_latency, dump_extra):
+    """Interval blocks that a plausible low-rate implementation drops.
+
+    Block b fills from cycle 128 b to 128 (b + 1). The front needs a free
+    buffer at the start of the block (design "start") or at its end (design
+    "end"), the core takes a complete block latency cycles after it is
+    complete and frees its buffer free_latency cycles later, and a coarse
+    sweep takes 256 + overhead cycles.
+    """
+    cycles = 128
+    config = plan.config
+    members = set(plan.all_interval_blocks(start))
+    last_of_interval = {plan.interval_blocks(start, interval)[-1]
+                        for interval in range(config.noncoherent_count)}
+    buffer_free = [0, 0]
+    core_free = 0
+    dump_end = 0
+    discards = set()
+    for block in range(start - 2, plan.last_block(start) + 1):
+        need = cycles * block if design == "start" else cycles * (block + 1)
+        ready = cycles * (block + 1) + latency
+        free = [index for index in range(2) if buffer_free[index] <= need]
+        if not free:
+            if block in members:
+                discards.add(block)
+            continue
+        buffer = free[0]
+        if block not in members or ready < dump_end:
+            if block in members:
+                discards.add(block)
+            buffer_free[buffer] = ready + free_latency
+            continue
+        take = max(ready, core_free)
+        buffer_free[buffer] = take + free_latency
+        core_free = take + 256 + overhead
+        if block in last_of_interval:
+            dump_end = core_free + 512 + dump_extra
+            core_free = dump_end
+    return frozenset(discards)
+
+
+def coarse_low():
+    run = Run("coarse_low", "low", watchdog_us=900)
+    start = 7
+    satellite = Satellite(6, code_phase_for(start, 1111.4), doppler_hz=-2700.0, amplitude=0.9)
+    source = SignalSource([satellite], noise=1.0, seed=101)
+    config = Config(coherent_blocks=6, noncoherent_count=2, mode=0, dump_gap_blocks=12,
+                    dump_shift=3)
+    run.script.note("coarse_low: coarse search at low rate, sweeps longer than a block")
+    run.at(1)
+    run.configure(config, {0: Window(6, 0, doppler_word(-2700.0), 0, 0)})
+    run.at(2, 0.3, deadline=True)
+    run.command(start_words(run.next_tag(), start - 1))
+    plan = run.start(start, source)
+
+    # Every discard set that a plausible implementation gives, with its PEAKS
+    outcomes = {}
+    for design, latency, overhead, free_latency, dump_extra in itertools.product(
+            ("start", "end"), (2, 4, 7, 10), range(0, 64, 3), (1, 3, 5), (0, 60)):
+        discards = coarse_low_discards(plan, start, design, latency, overhead, free_latency,
+                                       dump_extra)
+        outcomes.setdefault(discards, []).append((design, latency, overhead))
+    alternatives = []
+    blocks = run.script.block_data()
+    tag = run.model.search[2]
+    for discards in sorted(outcomes, key=lambda item: (len(item), sorted(item))):
+        if not discards:
+            continue
+        result = run_search(plan, start, blocks, discards, tag=tag)
+        words = [word for packet in result.packets for word in packet]
+        alternatives.append((result.discarded, result.correlated, words))
+        run.script.note(f"coarse_low: discard set {len(alternatives) - 1} is blocks "
+                        + " ".join(f"S+{block - start}" for block in sorted(discards)))
+
+    result = run.model.search_result(blocks, sorted(outcomes)[0])
+    run.script.expect(Expected(result.packets[0], [MASK32, 0, 0]), search=True, capture=True)
+    run.model.complete(result)
+    run.model.counters_known = False
+    run.model.known[:] = False
+    run.drain(run.search_end)
+    run.status(overrun_known=False)
+    run.drain()
+    run.script.expect_counters(1, len(plan.all_interval_blocks(start)),
+                               config.noncoherent_count, plan.used_bins)
+    run.script.match_alternatives(alternatives)
+    return run
+
+
+def code_doppler():
+    run = Run("code_doppler", "high", watchdog_us=500)
+    config = Config(coherent_blocks=3, noncoherent_count=3, mode=0, dump_gap_blocks=2,
+                    dump_shift=3)
+
+    # Coarse bins wrap past 2045 while the code shift runs down and then up
+    for rate, half_chips in ((-0.4, 1.3), (0.55, 2043.6)):
+        start = run.block + 7
+        satellite = Satellite(16, code_phase_for(start, half_chips), doppler_hz=-1300.0,
+                              amplitude=1.2, code_rate=rate / 8)
+        source = SignalSource([satellite], noise=1.0, seed=111)
+        run.script.note(f"code_doppler: coarse window, {rate} half chips a block")
+        run.at(run.block + 1)
+        run.configure(config, {0: Window(16, 0, doppler_word(-1300.0), code_rate_word(rate / 8),
+                                         0)})
+        run.start(start, source)
+        run.finish()
+        run.drain(run.search_end)
+        run.status()
+        run.read_bins(0, 16)
+        run.read_bins(2032, 16)
+        run.drain()
+
+    # Fine windows whose bins wrap from 2045 to 0
+    start = run.block + 7
+    satellites = [Satellite(21, code_phase_for(start, 2040.0), doppler_hz=2900.0, amplitude=1.2,
+                            code_rate=0.3 / 8),
+                  Satellite(11, code_phase_for(start, 3.0), doppler_hz=-450.0, amplitude=1.2,
+                            code_rate=-0.7 / 8)]
+    source = SignalSource(satellites, noise=1.0, seed=112)
+    windows = {0: fine_window(satellites[0], start, 10, 28),
+               1: fine_window(satellites[1], start, 20, 32),
+               15: fine_window(satellites[1], start, 2, 8)}
+    run.script.note("code_doppler: fine windows across the code period's end")
+    run.configure(Config(coherent_blocks=2, noncoherent_count=4, mode=1, dump_gap_blocks=1,
+                         dump_shift=2), windows)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "fine_low": fine_low,
+    "idle": idle,
+    "rate_switch": rate_switch,
+    "core_reset": core_reset,
+    "host_reset": host_reset,
+    "both_resets_1": lambda: both_resets(1),
+    "both_resets_2": lambda: both_resets(2),
+    "errors": errors,
+    "saturation": saturation,
+    "coarse_low": coarse_low,
+    "code_doppler": code_doppler,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser.add_argument("--out", default=os.path.normpath(default_out),
+                        help="folder for the case files")
+    parser.add_argument("runs", nargs="*", help="runs to write, default all")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, builder in RUNS.items():
+        if args.runs and name not in args.runs:
+            continue
+        run = builder()
+        run.write(args.out)
+        print(f"{name}: {len(run.script.words)} words")
+
+
+if __name__ == "__main__":
+    main()

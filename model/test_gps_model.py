@@ -1,0 +1,278 @@
+"""Unit tests of the reference model."""
+
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gps_model import (COARSE_BINS, COS_TABLE, ERR_LENGTH, ERR_OPCODE, ERR_PARAMETER,
+                       ERR_START_BLOCK, ERR_STATE, OP_STATUS, RES_BINS, RES_ERROR, SIN_TABLE,
+                       Config, Correlator, SearchPlan, Window, code_shift, config_words, gold_code,
+                       header, mix, partial_sums, read_bins_words, rotation, run_search,
+                       sample_values, start_words, two_peaks, window_words)
+from signal_source import Satellite, SignalSource, code_rate_word, doppler_word
+
+
+def first_chips_octal(prn):
+    chips = gold_code(prn)[:10]
+    return format(int("".join(str(chip) for chip in chips), 2), "o")
+
+
+def windows_with(entries):
+    windows = [Window() for _ in range(16)]
+    for index, window in entries.items():
+        windows[index] = window
+    return windows
+
+
+# Replica
+
+def test_prn1_first_chips_are_1440_octal():
+    assert first_chips_octal(1) == "1440"
+
+
+@pytest.mark.parametrize("prn, octal", [(2, "1620"), (5, "1133"), (10, "1504"), (17, "1156"),
+                                        (23, "1063"), (29, "1127"), (32, "1712")])
+def test_first_chips_of_other_prns(prn, octal):
+    assert first_chips_octal(prn) == octal
+
+
+def test_gold_codes_have_three_valued_cross_correlation():
+    codes = [1 - 2 * gold_code(prn) for prn in range(1, 33)]
+    for code in codes:
+        assert code.sum() == -1
+    for shift in (0, 1, 77, 500):
+        values = {int(np.dot(codes[0], np.roll(codes[7], shift))),
+                  int(np.dot(codes[3], np.roll(codes[20], shift)))}
+        assert values <= {-65, -1, 63}
+
+
+# Mixing, rotation and rounding
+
+def test_mixing_follows_the_fs_over_4_table():
+    in_phase, quadrature = mix(np.array([3, 1, -3, -1] * 16))
+    assert list(in_phase[:4]) == [3, 0, 3, 0]
+    assert list(quadrature[:4]) == [0, -1, 0, -1]
+
+
+def test_rotation_table_corners():
+    assert (COS_TABLE[0], SIN_TABLE[0]) == (127, 0)
+    assert (COS_TABLE[64], SIN_TABLE[64]) == (0, 127)
+    assert (COS_TABLE[128], SIN_TABLE[128]) == (-127, 0)
+    assert (COS_TABLE[32], SIN_TABLE[32]) == (90, 90)
+    assert (COS_TABLE[160], SIN_TABLE[160]) == (-90, -90)
+
+
+def test_partial_sums_round_ties_upward():
+    # A sample pattern whose I dot product is exactly -64 on every replica chip
+    in_phase = np.zeros(64, dtype=np.int64)
+    quadrature = np.zeros(64, dtype=np.int64)
+    in_phase[0] = -64
+    i_part, q_part = partial_sums(1, 0, 0, 0, 1, 0, in_phase * 1, quadrature)
+    replica_sign = 1 - 2 * gold_code(1)[0]
+    expected = (-64 * replica_sign * 127 + 64) >> 7
+    assert i_part[0] == expected
+    assert q_part[0] == 0
+    assert (-64 * 127 + 64) >> 7 == -63
+    for value, rounded in ((64, 1), (-64, 0), (-192, -1), (192, 2)):
+        assert (value + 64) >> 7 == rounded
+
+
+def test_rotation_index_and_code_shift_per_block():
+    doppler = 0x0123_4567
+    for offset in (1, 5, 40, 300):
+        expected = ((offset * doppler) % 2**32) >> 24
+        assert rotation(offset, doppler) == (COS_TABLE[expected], SIN_TABLE[expected])
+    negative = (-0x0200_0000) & 0xFFFFFFFF
+    assert rotation(1, negative) == (COS_TABLE[254], SIN_TABLE[254])
+
+    # The code shift is a floor, so a small negative rate moves a bin at once
+    third = 2**32 // 3 + 1
+    assert [code_shift(offset, third) for offset in (0, 1, 2, 3, 4)] == [0, 0, 0, 1, 1]
+    down = (-third) & 0xFFFFFFFF
+    assert [code_shift(offset, down) for offset in (0, 1, 2, 3, 4)] == [0, -1, -1, -2, -2]
+    assert code_shift(1, 0xFFFFFFFF) == -1
+
+
+# Searches
+
+def test_coarse_search_reports_the_true_bin_and_its_neighbour():
+    # The code sits 0.2 chip past bin 611, so bins 611 and 612 both see it
+    start = 4
+    satellite = Satellite(12, 64 * start - 8 * 611.4, doppler_hz=1500.0, amplitude=0.8)
+    source = SignalSource([satellite], noise=1.0, seed=5)
+    config = Config(coherent_blocks=16, noncoherent_count=2, mode=0, dump_gap_blocks=2,
+                    dump_shift=6)
+    # Window 0's code phase and bin count do not apply in coarse time
+    entry = Window(12, 100, doppler_word(1500.0), 0, 8)
+    plan = SearchPlan(config, windows_with({0: entry}))
+    result = run_search(plan, start, source.blocks(start, 40))
+    assert result.peak_bins[0] == (611, 612)
+    assert result.issued == 32 * COARSE_BINS
+
+
+def test_bin_on_the_code_phase_correlates_every_sample():
+    # In phase the signal fills the I samples, a quarter cycle later the Q samples
+    start = 6
+    for carrier_phase in (0.0, -0.25):
+        satellite = Satellite(20, 64 * start - 8 * 1001, amplitude=3.0,
+                              carrier_phase=carrier_phase)
+        source = SignalSource([satellite], noise=0.0, seed=1)
+        in_phase, quadrature = mix(sample_values(source.block(start + 2)))
+        i_part, q_part = partial_sums(20, 999, 0, 0, 4, 2, in_phase, quadrature)
+        part = i_part if carrier_phase == 0.0 else -q_part
+        assert part[2] == (96 * 127 + 64) >> 7
+        assert max(abs(part[1]), abs(part[3])) < part[2]
+
+
+def test_fine_windows_pack_by_lane():
+    windows = {0: Window(1, 0, 0, 0, 20), 8: Window(1, 0, 0, 0, 16), 3: Window(1, 0, 0, 0, 4),
+               11: Window(1, 0, 0, 0, 60)}
+    plan = SearchPlan(Config(mode=1), windows_with(windows))
+    bases = {index: base for index, _, base in plan.entries}
+    assert bases == {0: 0, 3: 768, 8: 20, 11: 772}
+    assert plan.used_bins == 100
+
+
+def test_long_search_with_code_doppler_keeps_the_peak_on_its_bin():
+    # An exaggerated code Doppler moves the code by 2.4 half chips over the search
+    start = 0
+    code_rate = 1.5e-4
+    satellite = Satellite(7, 64 * start - 8 * 300.0, doppler_hz=0.0, amplitude=0.8,
+                          code_rate=code_rate)
+    source = SignalSource([satellite], noise=1.0, seed=9)
+    config = Config(coherent_blocks=10, noncoherent_count=200, mode=1, dump_gap_blocks=0,
+                    dump_shift=10)
+    blocks = source.blocks(start, 2000)
+    tracked = SearchPlan(config, windows_with(
+        {0: Window(7, 296, 0, code_rate_word(code_rate), 8)}))
+    fixed = SearchPlan(config, windows_with({0: Window(7, 296, 0, 0, 8)}))
+    tracked_result = run_search(tracked, start, blocks)
+    fixed_result = run_search(fixed, start, blocks)
+    assert tracked_result.peak_bins[0][0] == 4
+    assert fixed_result.peak_bins[0][0] != 4
+    assert tracked_result.noncoherent[4] > 1.2 * fixed_result.noncoherent.max()
+
+
+def test_coherent_sums_saturate_both_ways():
+    for carrier_phase, limit in ((0.0, 32767), (0.5, -32768)):
+        satellite = Satellite(3, 0.0, amplitude=3.0, carrier_phase=carrier_phase)
+        source = SignalSource([satellite], noise=0.0, seed=1)
+        config = Config(coherent_blocks=360, noncoherent_count=1, mode=1, dump_shift=15)
+        plan = SearchPlan(config, windows_with({0: Window(3, 0, 0, 0, 4)}))
+        result = run_search(plan, 0, source.blocks(0, 360))
+        assert result.coherent_i[0] == limit
+        power = (result.coherent_i[0] ** 2 + result.coherent_q[0] ** 2) >> 15
+        assert result.noncoherent[0] == min(power, 65535)
+
+
+def test_noncoherent_sums_saturate_and_ties_keep_the_lower_bin():
+    start = 3
+    satellite = Satellite(31, 64 * start - 8 * 900.0, amplitude=3.0)
+    source = SignalSource([satellite], noise=0.4, seed=2)
+    config = Config(coherent_blocks=3, noncoherent_count=3, mode=0, dump_gap_blocks=2)
+    plan = SearchPlan(config, windows_with({0: Window(31, 0, 0, 0, 0)}))
+    result = run_search(plan, start, source.blocks(start, 20))
+    saturated = np.flatnonzero(result.noncoherent == 65535)
+    assert len(saturated) >= 2
+    assert result.peak_bins[0] == (saturated[0], saturated[1])
+    assert result.packets[0][2] == 0xFFFFFFFF
+
+
+def test_peak_ties_rank_the_lower_bin_first():
+    assert two_peaks([5, 7, 7, 3]) == (1, 2)
+    assert two_peaks([4, 4, 4, 4]) == (0, 1)
+    assert two_peaks([1, 2, 9, 9, 2]) == (2, 3)
+    assert two_peaks([9, 1, 1, 8]) == (0, 3)
+
+
+def test_bins_2046_and_2047_read_zero_after_a_coarse_search():
+    start = 2
+    source = SignalSource([Satellite(4, 0.0)], noise=1.0, seed=3)
+    previous = np.random.default_rng(4).integers(0, 65536, 2048)
+    config = Config(mode=0)
+    plan = SearchPlan(config, windows_with({}))
+    result = run_search(plan, start, source.blocks(start, 1), previous=previous)
+    assert result.noncoherent[2046] == 0 and result.noncoherent[2047] == 0
+    assert max(result.peak_bins[0]) < COARSE_BINS
+
+
+def test_intervals_follow_block_numbers_and_discards():
+    start = 10
+    source = SignalSource([Satellite(9, 64 * start - 8 * 20.0, amplitude=0.9)], noise=1.0,
+                          seed=6)
+    config = Config(coherent_blocks=3, noncoherent_count=2, mode=1, dump_gap_blocks=4)
+    plan = SearchPlan(config, windows_with({2: Window(9, 10, 0, 0, 24)}))
+    assert list(plan.interval_blocks(start, 1)) == [17, 18, 19]
+    blocks = source.blocks(start, 12)
+    full = run_search(plan, start, blocks)
+    assert (full.correlated, full.discarded, full.issued) == (6, 0, 6 * 24)
+
+    # Gap blocks are never correlated
+    changed = dict(blocks)
+    for block in (13, 14, 15, 16):
+        changed[block] = (changed[block] + 1) % 4
+    assert np.array_equal(run_search(plan, start, changed).noncoherent, full.noncoherent)
+
+    # A whole interval discarded adds nothing
+    partial = run_search(plan, start, blocks, discards={17, 18, 19})
+    first_only = run_search(SearchPlan(Config(3, 1, 1, 4), plan_windows(plan)), start, blocks)
+    assert (partial.correlated, partial.discarded, partial.issued) == (3, 3, 3 * 24)
+    assert np.array_equal(partial.noncoherent, first_only.noncoherent)
+    assert partial.overrun
+
+
+def plan_windows(plan):
+    return windows_with({index: window for index, window, _ in plan.entries})
+
+
+# Commands
+
+def test_command_errors():
+    model = Correlator()
+    tag = 0x5A
+
+    def error_of(words, block=0):
+        packets = model.command(words, block)
+        assert len(packets) == 1 and packets[0].kind == RES_ERROR
+        return packets[0].words[1] & 0xFF
+
+    assert error_of([header(0x09, tag, 1), 0]) == ERR_OPCODE
+    assert error_of([header(0x01, tag, 1), 0]) == ERR_LENGTH
+    assert error_of(config_words(tag, 0, 1, 0, 2, 0)) == ERR_PARAMETER
+    assert error_of(config_words(tag, 1, 1, 0, 2, 0, reserved=1 << 20)) == ERR_PARAMETER
+    assert error_of(window_words(tag, 0, 33, 0, 0, 0, 8)) == ERR_PARAMETER
+    assert error_of(window_words(tag, 0, 1, 2046, 0, 0, 8)) == ERR_PARAMETER
+    assert error_of(window_words(tag, 0, 1, 0, 0, 0, 6)) == ERR_PARAMETER
+    assert error_of(read_bins_words(tag, 2044, 8)) == ERR_PARAMETER
+    assert error_of(start_words(tag, 104), block=100) == ERR_START_BLOCK
+    assert error_of(start_words(tag, 100 + 2**31), block=100) == ERR_START_BLOCK
+    assert model.command(config_words(tag, 1, 1, 1, 2, 0)) == []
+    assert error_of(start_words(tag, 105), block=100) == ERR_PARAMETER
+    assert model.command(window_words(tag, 4, 7, 10, 0, 0, 8)) == []
+    assert model.command(start_words(tag, 105), block=100) == []
+    assert error_of(config_words(tag, 1, 1, 0, 2, 0)) == ERR_STATE
+    assert error_of(read_bins_words(tag, 0, 4)) == ERR_STATE
+    assert model.command([header(OP_STATUS, tag, 0)])[0].words[0] >> 24 == 0x85
+
+
+def test_status_and_bins_of_a_finished_search():
+    model = Correlator()
+    model.command(config_words(1, 2, 2, 1, 1, 0))
+    model.command(window_words(2, 9, 7, 100, 0, 0, 12))
+    model.command(start_words(3, 20), block=10)
+    source = SignalSource([Satellite(7, 0.0)], noise=1.0, seed=8)
+    result = model.finish_search(source.blocks(20, 5), discards={24})
+    assert (result.issued, result.discarded, result.correlated, result.intervals) == (36, 1, 3, 2)
+    status = model.status(0x77)
+    assert status.words[3] == 36 and status.words[5] == (3 << 16) | 1 and status.words[6] == 2
+    assert status.words[1] & 0x100
+    bins = model.command(read_bins_words(4, 256, 12))[0]
+    assert bins.words[0] == header(RES_BINS, 4, 6)
+    base = 256 + 0
+    assert bins.words[1] == int(result.noncoherent[base]) | int(result.noncoherent[base + 1]) << 16
+    assert all(mask == 0xFFFFFFFF for mask in bins.masks)
+    assert model.command(read_bins_words(4, 512, 4))[0].masks[1] == 0
