@@ -56,7 +56,9 @@ oscillator:
 3          0            ``+x``
 =========  ===========  ===========
 
-Block ``n`` holds samples ``64n`` to ``64n + 63``. Block numbers are 32 bits and
+Block ``n`` holds samples ``64n`` to ``64n + 63``. A block is captured only if
+the front end has a free buffer, and its clock gate is open, when the block's
+first sample arrives; otherwise the block is discarded. Block numbers are 32 bits and
 wrap. The *current block number* is the number of the block that the sample
 front is filling. A block is complete when its 64th sample has been taken.
 
@@ -140,7 +142,8 @@ and the noncoherent sum becomes ``N = P`` in the first interval and
 The ``dump_gap_blocks`` block numbers after an interval are not correlated. If
 the dump has not finished when the first block of the next interval is ready,
 that block and every later one that arrives during the dump are discarded, and
-the overrun flag is raised.
+the overrun flag is raised. A block of a search that is discarded because both
+buffers are full raises the flag too.
 
 Modes and bins
 --------------
@@ -158,9 +161,11 @@ from the start of its 256-bin segment, so window ``w`` starts at bin address
 counts are multiples of 4 from 4 to 60, so at most 120 bins of a segment are
 used.
 
-Bin addresses 2046 and 2047 are never written by a search. They are read by the
-dump as zero, their noncoherent sums are zero, and they never compete for a
-peak.
+Bin addresses 2046 and 2047 are never written by a search. A coarse dump reads
+them as zero and writes their noncoherent sums as zero, and they never compete
+for a peak. A bin that the last search did not use keeps whatever it held, so
+``READ_BINS`` returns defined values only for the bins of the last search (and
+2046 and 2047 after a coarse one).
 
 Peaks
 -----
@@ -319,7 +324,9 @@ Code  Cause
 ====  ==========================================================
 
 After an unknown opcode or a wrong length the payload words that the header
-announced are read and dropped, so the stream stays in step.
+announced are read and dropped, so the stream stays in step. Where several
+errors apply, the lowest code is given. Reserved bits of every result word are
+zero.
 
 Search states
 -------------
