@@ -1,0 +1,167 @@
+# gps_correlator: synthesis, floorplan and placement
+#
+# Each stage runs again only when the content of its inputs changes: a stamp
+# named by a hash of those inputs, and of the stage before, marks it done.
+
+THREADS ?= 4
+BUILD ?= build
+FLOW_SDC ?= constraints/flow.sdc
+MODE_SDCS ?= $(wildcard constraints/high_rate.sdc constraints/low_rate.sdc constraints/scan_shift.sdc)
+
+# Files that the SDCs source beside them
+SDC_SOURCES = $(sort $(wildcard $(dir $(FLOW_SDC) $(MODE_SDCS))*.sdc))
+
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+PLACE_DIR = $(BUILD)/place
+VIEWS_DIR = $(FLOW_DIR)/views
+STAMPS = $(FLOW_DIR)/stamps
+RESULTS = $(FLOW_DIR)/results/sky130hd/gps_correlator/base
+
+RTL_FILES = rtl/gps_correlator_pkg.sv $(filter-out rtl/gps_correlator_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+
+# Run-time copies of the SRAM views: the Liberty without the 0.04 ns slew
+# limit on address pins, again under another library name for the fast
+# corner, and the LEF with an antenna gate area on every input
+LIB_EDIT = /max_transition *: *0\.04 *;/d
+FAST_LIB_EDIT = s/^\( *library *(\)\([^)]*\))/\1\2_fast)/
+LEF_EDIT = /DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;
+
+include tools/flow.mk
+
+# Hash of the files in $(1) and the words in $(2)
+hash = $(shell (echo '$(2)'; sha256sum $(sort $(1)) 2>&1) | sha256sum | cut -c1-16)
+
+VIEWS_HASH := $(call hash,$(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef),$(LIB_EDIT) $(FAST_LIB_EDIT) $(LEF_EDIT))
+SYNTH_HASH := $(call hash,$(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk flow/floorplan.py flow/cell_count.py,$(VIEWS_HASH))
+INIT_HASH := $(call hash,flow/config.mk flow/scan_swap.tcl,$(SYNTH_HASH))
+MACRO_HASH := $(call hash,,$(INIT_HASH))
+TAP_HASH := $(call hash,flow/tapcell.tcl,$(MACRO_HASH))
+PDN_HASH := $(call hash,flow/pdn.tcl flow/check_supplies.tcl,$(TAP_HASH))
+PINS_HASH := $(call hash,,$(PDN_HASH))
+GLOBAL_HASH := $(call hash,,$(PINS_HASH))
+RESIZE_HASH := $(call hash,,$(GLOBAL_HASH))
+DETAIL_HASH := $(call hash,,$(RESIZE_HASH))
+REPAIR_HASH := $(call hash,flow/check_place.tcl,$(DETAIL_HASH))
+EXPORT_HASH := $(call hash,flow/export_place.tcl flow/report_timing.tcl $(MODE_SDCS) $(SDC_SOURCES),$(REPAIR_HASH))
+PICTURE_HASH := $(call hash,flow/picture.tcl,$(EXPORT_HASH))
+
+.PHONY: all synth floorplan place picture check-floorplan clean
+all: place
+
+# Run-time copies of the SRAM views, made by the edits above
+$(STAMPS)/views.$(VIEWS_HASH):
+	mkdir -p $(VIEWS_DIR) $(STAMPS)
+	for macro in $(SRAM_MACROS); do \
+	  sed '$(LIB_EDIT)' $(SRAM_KIT)/lib/$${macro}_TT_1p8V_25C.lib > $(VIEWS_DIR)/$$macro.lib && \
+	  sed '$(FAST_LIB_EDIT)' $(VIEWS_DIR)/$$macro.lib > $(VIEWS_DIR)/$${macro}_fast.lib && \
+	  sed '$(LEF_EDIT)' $(SRAM_KIT)/lef/$$macro.lef > $(VIEWS_DIR)/$$macro.lef || exit 1; \
+	done
+	rm -f $(STAMPS)/views.*
+	touch $@
+
+# Synthesis in two builds: the first sizes the outline, the second sees the
+# floorplan's macros and pins and gives the netlist
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+$(STAMPS)/synth.$(SYNTH_HASH): $(STAMPS)/views.$(VIEWS_HASH)
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/sizing $(FLOW_DIR)
+	$(call run_synthesis,$(SYNTH_DIR)/sizing,)
+	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/sizing/gps_correlator.v \
+	  --lef $(CELL_LEF) $(SRAM_LEFS) \
+	  --tcl $(FLOW_DIR)/floorplan.tcl --make $(FLOW_DIR)/outline.mk \
+	  --record $(FLOW_DIR)/floorplan.json --def $(FLOW_DIR)/floorplan.def | tee $(FLOW_DIR)/floorplan.txt
+	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_DIR)/floorplan.def)
+	python3 flow/cell_count.py $(SYNTH_DIR)/gps_correlator.v > $(SYNTH_DIR)/cells_by_module.txt
+	rm -f $(STAMPS)/synth.*
+	touch $@
+
+# Floorplan: outline and macros, scan swap, taps, grid
+floorplan: $(STAMPS)/pdn.$(PDN_HASH)
+$(STAMPS)/init.$(INIT_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_DIR)/flow.sdc
+	$(call flow_steps,yosys 1_synth)
+	$(check_constraint_matches)
+	$(call flow_steps,2_1_floorplan)
+	rm -f $(STAMPS)/init.*
+	touch $@
+
+$(STAMPS)/macro.$(MACRO_HASH): $(STAMPS)/init.$(INIT_HASH)
+	$(call flow_steps,2_2_floorplan_macro)
+	rm -f $(STAMPS)/macro.*
+	touch $@
+
+$(STAMPS)/tap.$(TAP_HASH): $(STAMPS)/macro.$(MACRO_HASH)
+	$(call flow_steps,2_3_floorplan_tapcell)
+	rm -f $(STAMPS)/tap.*
+	touch $@
+
+$(STAMPS)/pdn.$(PDN_HASH): $(STAMPS)/tap.$(TAP_HASH)
+	$(call flow_steps,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc)
+	rm -f $(STAMPS)/pdn.*
+	touch $@
+
+# Placement: pins, timing-driven global placement, electrical repair, legal
+# placement, timing repair
+place: $(STAMPS)/export.$(EXPORT_HASH)
+$(STAMPS)/pins.$(PINS_HASH): $(STAMPS)/pdn.$(PDN_HASH)
+	$(call flow_steps,3_1_place_gp_skip_io 3_2_place_iop)
+	rm -f $(STAMPS)/pins.*
+	touch $@
+
+$(STAMPS)/global.$(GLOBAL_HASH): $(STAMPS)/pins.$(PINS_HASH)
+	$(call flow_steps,3_3_place_gp)
+	rm -f $(STAMPS)/global.*
+	touch $@
+
+$(STAMPS)/resize.$(RESIZE_HASH): $(STAMPS)/global.$(GLOBAL_HASH)
+	$(call flow_steps,3_4_place_resized)
+	rm -f $(STAMPS)/resize.*
+	touch $@
+
+$(STAMPS)/detail.$(DETAIL_HASH): $(STAMPS)/resize.$(RESIZE_HASH)
+	$(call flow_steps,3_5_place_dp 3_place.sdc)
+	rm -f $(STAMPS)/detail.*
+	touch $@
+
+# Timing repair on the legal placement, which then stands as the placed design
+$(STAMPS)/repair.$(REPAIR_HASH): $(STAMPS)/detail.$(DETAIL_HASH)
+	$(call flow_steps,3_6_place_repair_timing)
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	rm -f $(STAMPS)/repair.*
+	touch $@
+
+# Placed design as database, DEF and netlist, and its timing in every mode
+$(STAMPS)/export.$(EXPORT_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	cp $(RESULTS)/3_place.odb $(PLACE_DIR)/gps_correlator.odb
+	PLACE_DB=$(PLACE_DIR)/gps_correlator.odb PLACE_DEF=$(PLACE_DIR)/gps_correlator.def \
+	  PLACE_NETLIST=$(PLACE_DIR)/gps_correlator.v \
+	  $(call run_router,flow/export_place.tcl,$(PLACE_DIR)/export.log)
+	for sdc in $(or $(MODE_SDCS),$(FLOW_SDC)); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  MODE_SDC=$$sdc PLACE_DB=$(PLACE_DIR)/gps_correlator.odb \
+	  TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" TIMING_REPORT=$(PLACE_DIR)/timing_$$mode.txt \
+	    $(call run_router,flow/report_timing.tcl,$(PLACE_DIR)/timing_$$mode.log) || exit 1; \
+	done
+	rm -f $(STAMPS)/export.*
+	touch $@
+
+picture: $(STAMPS)/picture.$(PICTURE_HASH)
+$(STAMPS)/picture.$(PICTURE_HASH): $(STAMPS)/export.$(EXPORT_HASH)
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" PICTURE_DEF=$(PLACE_DIR)/gps_correlator.def \
+	PICTURE=$(PLACE_DIR)/gps_correlator.png $(call run_viewer,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+	rm -f $(STAMPS)/picture.*
+	touch $@
+
+check-floorplan: $(STAMPS)/export.$(EXPORT_HASH)
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/gps_correlator.def \
+	  --lef $(CELL_LEF) $(SRAM_LEFS) --netlist $(SYNTH_DIR)/gps_correlator.v \
+	  --config flow/config.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR)

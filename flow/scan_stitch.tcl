@@ -1,0 +1,167 @@
+# Scan stitching by location into 16 chains, after a first global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+
+# Clock root and edge of a flop: the clock is traced back through buffers,
+# inverters and clock gates to the domain mux, the clock switch or a port.
+proc clock_tree {iterm} {
+  set inverted [expr {[[$iterm getMTerm] getName] eq "CLK_N"}]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {__(clk)?buf|__clkdlybuf} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {__s?dlclkp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list [$inst getName] $inverted]
+    }
+  }
+  return [list none $inverted]
+}
+
+proc input_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_${pin}_net"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Cells that drove a scan output before stitching, back to the tie cell
+proc remove_unloaded_drivers {net} {
+  while {$net ni {"" NULL} && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net [lindex $inputs 0]
+  }
+}
+
+# Scan flops in one order: falling-edge flops first, so that no rising-edge
+# flop feeds a falling-edge one and shares a shift cycle with it, then by
+# clock tree, and in each group a serpentine over rows of flops
+set flops {}
+set tree_order {}
+foreach inst [$block getInsts] {
+  if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm CLK_N]
+  }
+  lassign [clock_tree $clock_pin] tree falling
+  if {$tree ni $tree_order} {
+    lappend tree_order $tree
+  }
+  set location [$inst getLocation]
+  lappend flops [list $inst $tree $falling [lindex $location 0] [lindex $location 1]]
+}
+
+set band [expr {50.0 * [$block getDbUnitsPerMicron]}]
+set ordered {}
+foreach falling {1 0} {
+  foreach tree [lsort $tree_order] {
+    set group {}
+    foreach flop $flops {
+      if {[lindex $flop 1] eq $tree && [lindex $flop 2] == $falling} {
+        set row [expr {int([lindex $flop 4] / $band)}]
+        set along [expr {$row % 2 ? -[lindex $flop 3] : [lindex $flop 3]}]
+        lappend group [list $row $along $flop]
+      }
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $group]] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+}
+
+# Chains of equal length
+set total [llength $ordered]
+set lockups 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $ordered $first $last]
+
+  # A chain never ends on a synchronizer's first stage, whose output the
+  # tester would then sample straight from another clock domain
+  set end [lindex $members end]
+  if {[regexp {\.stages\[0\]} [[lindex $end 0] getName]]} {
+    set members [linsert [lrange $members 0 end-1] end-1 $end]
+  }
+
+  set source [input_net $block "scan_in\[$chain\]"]
+  set previous {}
+  foreach flop $members {
+    lassign $flop inst tree falling
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+
+    # Lockup latch where the chain changes clock tree between flops of one
+    # edge, clocked by the launching flop and open in the half cycle after
+    # its edge. A falling edge feeding a rising one already has half a cycle.
+    if {$previous ne "" && [lindex $previous 1] ne $tree && [lindex $previous 2] == $falling} {
+      set launcher [lindex $previous 0]
+      set launch_falling [lindex $previous 2]
+      set clock_pin [$launcher findITerm [expr {$launch_falling ? "CLK_N" : "CLK"}]]
+      set latch_master [$db findMaster [expr {$launch_falling ? "sky130_fd_sc_hd__dlxtp_1" : "sky130_fd_sc_hd__dlxtn_1"}]]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
+      [$latch findITerm D] connect $source
+      [$latch findITerm [expr {$launch_falling ? "GATE" : "GATE_N"}]] connect [$clock_pin getNet]
+      set source [output_net $block $latch Q]
+      $latch setLocation {*}[$launcher getLocation]
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+
+    $scan_data connect $source
+    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+      [$inst findITerm SCE] connect $scan_enable
+    }
+    set source [output_net $block $inst Q]
+    set previous $flop
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  remove_unloaded_drivers $old_net
+  $scan_out connect $source
+}
+
+puts "Scan stitch: $total flops in $chain_count chains, $lockups lockup latches, clock trees [lsort $tree_order]"
