@@ -165,3 +165,30 @@ check-floorplan: $(STAMPS)/export.$(EXPORT_HASH)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR)
+
+# Verification: model, test cases, bench and sign-off's function checks
+
+SIGNOFF_CONFIG = signoff/gps_correlator.toml
+SIGNOFF_OUT = $(BUILD)/signoff
+PYTEST = python3 -m pytest -q -p no:cacheprovider
+
+.PHONY: cases cases-check model-test function early ci
+
+cases:
+	python3 model/make_cases.py
+
+# The committed cases must be what the model writes now
+cases-check: cases
+	git diff --exit-code -- tests/cases
+
+model-test:
+	$(PYTEST) model
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(STAMPS)/export.$(EXPORT_HASH)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: the checks of every landing
+ci: model-test cases-check function place check-floorplan early
