@@ -1,0 +1,40 @@
+# Equivalence of the placed netlist with the RTL (eqcheck)
+
+EQUIVALENCE_CHECKER := eqcheck
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
+EQUIVALENCE_DB ?= $(PLACE_DIR)/gps_correlator.odb
+EQUIVALENCE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
+
+# Liberty list of the job, as copies in its input folder
+equivalence_comma := ,
+EQUIVALENCE_LIBERTY = $(subst .lib ,.lib$(equivalence_comma) ,$(addprefix in/,$(notdir $(EQUIVALENCE_LIBS))))
+
+.PHONY: equivalence
+equivalence: place
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+
+# Reference from the RTL, without the scan outputs that the netlist copy lacks
+	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	  --remove-port scan_out --threads $(THREADS) \
+	  --findings $(EQUIVALENCE_DIR)/in/reference.findings \
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+
+# Placed netlist and the copy that is checked
+	PLACE_DB=$(EQUIVALENCE_DB) PLACED_NETLIST=$(EQUIVALENCE_DIR)/gps_correlator.v \
+	CHECK_NETLIST=$(EQUIVALENCE_DIR)/in/gps_correlator.v \
+	  $(call run_router,tools/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
+
+# Job from the template
+	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_DIR)/in/
+	sed -e 's|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+
+# eqcheck refuses a path through a symbolic link, and build/ is one, so it
+# runs in the real folder. Only exit 0 is a proof: 2 (no answer) can hide a
+# real difference. A pass must also drop no instance, since the netlist copy
+# has no cell without logic left in it.
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && \
+	  $(EQUIVALENCE_CHECKER) --config job.yaml > eqcheck.out 2>&1 || \
+	  { status=$$?; tail -n 20 eqcheck.out; echo "equivalence: exit $$status"; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/eqcheck.out
+	! grep -q 'instances dropped' $(EQUIVALENCE_DIR)/eqcheck.out
