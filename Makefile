@@ -154,7 +154,8 @@ $(STAMPS)/export.$(EXPORT_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
 picture: $(STAMPS)/picture.$(PICTURE_HASH)
 $(STAMPS)/picture.$(PICTURE_HASH): $(STAMPS)/export.$(EXPORT_HASH)
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" PICTURE_DEF=$(PLACE_DIR)/gps_correlator.def \
-	PICTURE=$(PLACE_DIR)/gps_correlator.png $(call run_viewer,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+	PICTURE=$(PLACE_DIR)/gps_correlator.png PICTURE_RESOLUTION=2 \
+	  $(call run_viewer,flow/picture.tcl,$(PLACE_DIR)/picture.log)
 	rm -f $(STAMPS)/picture.*
 	touch $@
 
@@ -164,7 +165,7 @@ check-floorplan: $(STAMPS)/export.$(EXPORT_HASH)
 	  --config flow/config.mk
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR)
 
 # Verification: model, test cases, bench and sign-off's function checks
 
@@ -191,4 +192,7 @@ early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the checks of every landing
-ci: model-test cases-check function place check-floorplan early
+ci: model-test cases-check function place check-floorplan early equivalence
+
+# Equivalence of the placed netlist with the RTL
+include tools/equivalence.mk

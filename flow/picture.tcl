@@ -5,7 +5,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 2 \
+save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Layers/* false} \
   -display_option {Nets/* false} \
   -display_option {Instances/Physical/* false} \
