@@ -170,7 +170,7 @@ for a peak. A bin that the last search did not use keeps whatever it held, so
 Peaks
 -----
 
-During the last dump the two largest noncoherent sums of each window are kept.
+After the last dump the two largest noncoherent sums of each window are found.
 Bins are compared in increasing bin order, and a bin replaces a kept one only
 if its sum is strictly larger, so of equal sums the lower bin ranks higher. The
 first peak is the largest, the second the largest of the rest. A window of 4
