@@ -13,9 +13,9 @@ from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, READY
                           READY_RANDOM, RESET_BOTH, RESET_CORE, RESET_HOST, VALID_ALWAYS,
                           VALID_RANDOM, Script)
 from gps_model import (BIN_ADDRESSES, CODE_PHASES, MASK32, OP_ABORT, OP_START, OP_STATUS,
-                       Config, Correlator, Expected, SearchPlan, Window, abort_words,
-                       config_words, header, read_bins_words, run_search, start_words,
-                       status_words, window_words)
+                       STATE_DUMPING, Config, Correlator, Expected, SearchPlan, Window,
+                       abort_words, config_words, header, read_bins_words, run_search,
+                       start_words, status_words, window_words)
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word, true_bin
 
 COMMAND = "make cases (python3 model/make_cases.py)"
@@ -84,10 +84,13 @@ class Run:
             self.script.expect(packet)
         return responses
 
-    def status(self, wait=True, **options):
+    def status(self, wait=True, states=None, **options):
         tag = self.next_tag()
+        expected = self.model.status(tag, **options)
+        if states is not None:
+            expected.states = states
         self.script.send(status_words(tag), wait)
-        self.script.expect(self.model.status(tag, **options))
+        self.script.expect(expected)
 
     def configure(self, config, windows):
         self.command(config_words(self.next_tag(), config.coherent_blocks,
@@ -155,9 +158,9 @@ def fine_window(satellite, start, target_bin, bins):
                   code_rate_word(satellite.code_rate), bins)
 
 
-def code_phase_for(start, half_chips):
+def code_phase_for(start, half_chips, code_rate=0.0):
     """Code phase in samples that puts a signal at half_chips in a search from start."""
-    return 64 * start - 8 * half_chips
+    return 64 * start - 8 * half_chips / (1.0 + code_rate)
 
 
 # Runs
@@ -318,19 +321,18 @@ def core_reset():
     start = 7
     satellites = [Satellite(8, code_phase_for(start, 1000.0), doppler_hz=3300.0, amplitude=0.8)]
     source = SignalSource(satellites, noise=1.0, seed=51)
-    windows = {0: fine_window(satellites[0], start, 18, 36),
-               4: fine_window(satellites[0], start, 2, 8)}
-    config = Config(coherent_blocks=1, noncoherent_count=4, mode=1, dump_gap_blocks=2,
-                    dump_shift=0)
+    coarse = Config(coherent_blocks=1, noncoherent_count=4, mode=0, dump_gap_blocks=2,
+                    dump_shift=2)
     run.at(1)
-    run.configure(config, windows)
+    run.configure(coarse, {0: Window(8, 0, doppler_word(3300.0), 0, 0)})
     run.start(start, source)
 
-    # Reset in mid-search, with a STATUS response and a WINDOW command half across
+    # Reset in the first coarse dump, which lasts about 1.6 blocks, with a
+    # STATUS response and a WINDOW command half across
     run.at(9)
-    run.script.note("core_reset: rst_n during a search, packets crossing both ways")
+    run.script.note("core_reset: rst_n during a dump, packets crossing both ways")
     run.script.ready(READY_LOW)
-    run.status()
+    run.status(states=[STATE_DUMPING])
     run.wait_ns(500)
     run.script.send(window_words(run.next_tag(), 3, 4, 100, 0, 0, 8), wait=False)
     run.script.reset(RESET_CORE, after_results=3, after_commands=2, phase_ps=4321)
@@ -343,6 +345,10 @@ def core_reset():
     run.drain()
     start = 6
     source = SignalSource(satellites, noise=1.0, seed=52)
+    windows = {0: fine_window(satellites[0], start, 18, 36),
+               4: fine_window(satellites[0], start, 2, 8)}
+    config = Config(coherent_blocks=1, noncoherent_count=4, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
     run.at(1)
     run.configure(config, windows)
     run.start(start, source)
@@ -706,15 +712,30 @@ def coarse_low():
     return run
 
 
+# Doppler words of the table sweep, window 0 first. They were drawn so that
+# over 64 blocks each lane's two windows visit at least 108 of the 256 rotation
+# table entries, and the sixteen windows all of them.
+SWEEP_DOPPLER_WORDS = (
+    0x1C1999FF, 0xB44461FB, 0xE6F3A95A, 0xBA40D604, 0xEBA97E27, 0xE464BB3E, 0xD1D6550A, 0xC844C333,
+    0xD7F9B2D8, 0x900ED69C, 0x72A9D0C9, 0xD146D63E, 0x26BE61DC, 0x28800C1C, 0xED59DADA, 0x8D4D20F1,
+)
+
+
+def table_entries(doppler, offsets):
+    """Rotation table entries that a window visits at the given block offsets."""
+    return {((offset * doppler) % 2**32) >> 24 for offset in offsets}
+
+
 def code_doppler():
-    run = Run("code_doppler", "high", watchdog_us=500)
+    run = Run("code_doppler", "high", watchdog_us=900)
+
+    # Coarse bins wrap past 2045 while the code shift runs down and then up,
+    # the second search with its signal in the last bins of the window
     config = Config(coherent_blocks=3, noncoherent_count=3, mode=0, dump_gap_blocks=2,
                     dump_shift=3)
-
-    # Coarse bins wrap past 2045 while the code shift runs down and then up
-    for rate, half_chips in ((-0.4, 1.3), (0.55, 2043.6)):
+    for rate, half_chips in ((-0.4, 1.3), (0.45, 2040.7)):
         start = run.block + 7
-        satellite = Satellite(16, code_phase_for(start, half_chips), doppler_hz=-1300.0,
+        satellite = Satellite(16, code_phase_for(start, half_chips, rate / 8), doppler_hz=-1300.0,
                               amplitude=1.2, code_rate=rate / 8)
         source = SignalSource([satellite], noise=1.0, seed=111)
         run.script.note(f"code_doppler: coarse window, {rate} half chips a block")
@@ -722,11 +743,13 @@ def code_doppler():
         run.configure(config, {0: Window(16, 0, doppler_word(-1300.0), code_rate_word(rate / 8),
                                          0)})
         run.start(start, source)
-        run.finish()
+        result = run.finish()
+        assert all(abs(peak - int(half_chips)) <= 2 for peak in result.peak_bins[0]), \
+            result.peak_bins
         run.drain(run.search_end)
         run.status()
         run.read_bins(0, 16)
-        run.read_bins(2032, 16)
+        run.read_bins(2016, 32)
         run.drain()
 
     # Fine windows whose bins wrap from 2045 to 0
@@ -746,6 +769,35 @@ def code_doppler():
     run.finish()
     run.drain(run.search_end)
     run.status()
+    run.drain()
+
+    # Table sweep: sixteen windows on one strong signal with no Doppler, each
+    # rotated by a Doppler word that moves the table index its own way. The
+    # dot products are large enough that a table entry one step off changes
+    # the sums almost every time.
+    start = run.block + 7
+    satellite = Satellite(7, code_phase_for(start, 1500.4), amplitude=2.0, carrier_phase=0.125)
+    source = SignalSource([satellite], noise=0.5, seed=113)
+    config = Config(coherent_blocks=64, noncoherent_count=1, mode=1, dump_gap_blocks=2,
+                    dump_shift=3)
+    windows = {}
+    for index, doppler in enumerate(SWEEP_DOPPLER_WORDS):
+        window = fine_window(satellite, start, 3, 8)
+        window.doppler = doppler
+        windows[index] = window
+    offsets = range(config.coherent_blocks)
+    lanes = [table_entries(SWEEP_DOPPLER_WORDS[lane], offsets)
+             | table_entries(SWEEP_DOPPLER_WORDS[lane + 8], offsets) for lane in range(8)]
+    assert min(len(entries) for entries in lanes) >= 108 and len(set().union(*lanes)) == 256
+    run.script.note("code_doppler: every rotation table entry on a strong signal")
+    run.configure(config, windows)
+    run.start(start, source)
+    result = run.finish()
+    assert max(packet[2] >> 16 for packet in result.packets) < 65535
+    run.drain(run.search_end)
+    run.status()
+    for lane in range(8):
+        run.read_bins(256 * lane, 16)
     run.drain()
     return run
 
