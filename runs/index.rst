@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at ss_100C_1v60 in
+``high_rate`` unless a mode is named; hold is at ss with ideal clocks until a
+clock tree exists. Area is standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `place_01 <place_01.rst>`_
+     - f2c9dee
+     - detailed placement and repair
+     - +0.74 (low_rate +4.98, scan_shift +10.13)
+     - 0
+     - +0.44
+     - not routed
+     - not routed
+     - 507,284
