@@ -26,3 +26,12 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - not routed
      - not routed
      - 507,284
+   * - `place_02 <place_02.rst>`_
+     - 60be29e
+     - detailed placement and repair
+     - +0.91 (low_rate +4.96, scan_shift +10.23)
+     - 0
+     - +0.55
+     - not routed
+     - not routed
+     - 506,920

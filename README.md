@@ -12,19 +12,19 @@ end's clock (low rate, fine-time searches).
 <img src="runs/placement.png" width="480" alt="Placed design: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
 The design is **not signed off**. It is placed, not yet routed: the figures
-below come from commit f2c9dee (run `place_01` in [runs](runs/index.rst)) and
+below come from commit 60be29e (run `place_02` in [runs](runs/index.rst)) and
 from the bench on the same RTL.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz) at ss_100C_1v60 | WNS +0.74 ns, TNS 0 after placement, ideal clocks | place_01 |
-| Core clock, low rate | 30.547 ns | WNS +4.98 ns after placement | place_01 |
-| Scan shift | 40 ns | WNS +10.13 ns after placement | place_01 |
+| Core clock, high rate | 12.219 ns (81.84 MHz) at ss_100C_1v60 | WNS +0.91 ns, TNS 0 after placement, ideal clocks | place_02 |
+| Core clock, low rate | 30.547 ns | WNS +4.96 ns after placement | place_02 |
+| Scan shift | 40 ns | WNS +10.23 ns after placement | place_02 |
 | Throughput, high rate | 320 bin updates per block per lane (2,560 at 8 lanes) | 2,560 (320 per lane) | bench `+test=workload` |
 | Throughput, low rate | 128 per lane (1,024) | 1,024 (128 per lane) | bench `+test=fine_low` |
-| Size | about 38,000 instances planned, 76,000 ceiling | 45,014 cells synthesized, 48,797 placed (taps aside) | place_01 |
-| Outline | 1.6:1 at 46% starting utilization | die 3046.40 x 1904.00 um, core 3005.64 x 1882.24 um, 46.0% | place_01 |
-| Routing layers | signals met1 to met4, power met4 and met5 | held by the floorplan check | place_01 |
+| Size | about 38,000 instances planned, 76,000 ceiling | 45,219 cells synthesized, 49,008 placed (taps aside) | place_02 |
+| Outline | 1.6:1 at 46% starting utilization | die 3046.40 x 1904.00 um, core 3005.18 x 1882.24 um, 46.0% | place_02 |
+| Routing layers | signals met1 to met4, power met4 and met5 | held by the floorplan check | place_02 |
 | Skew and core_clk insertion | 0.6 ns, 3.5 ns | not measured: no clock tree yet | open |
 | Static IR drop | 3% per rail, 4 mW per SRAM | not measured by sign-off | open |
 | Idle power | 15% of a coarse search's standard-cell power | not measured | open |
@@ -32,7 +32,7 @@ from the bench on the same RTL.
 | Sign-off | SIGNOFF PASS in all three modes | lock, design, bench, coverage (99.3% lines, 98.8% branches), mutants (26 of 30, 20 of 20 in control logic) and crossings pass; early check passes on the placed design | open |
 
 LANES is 8. The count at the first full synthesis was 53,510 cells, and at
-this commit 45,014 against the plan's 38,000. Six lanes would come to about
+this commit 45,219 against the plan's 38,000. Six lanes would come to about
 39,800 cells, but a coarse sweep then takes 341 cycles of a 320-cycle block and
 six or seven lanes wait on bank conflicts, so they would miss the
 specification's 320 bin updates per block per lane; 8 is the only count that
