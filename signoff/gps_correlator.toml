@@ -24,11 +24,11 @@ sdc = ["constraints/scan_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
