@@ -140,9 +140,9 @@ and the noncoherent sum becomes ``N = P`` in the first interval and
 16 bits and saturates, so a strong bin stays at the top.
 
 The ``dump_gap_blocks`` block numbers after an interval are not correlated. If
-the dump has not finished when the first block of the next interval is ready,
-that block and every later one that arrives during the dump are discarded, and
-the overrun flag is raised. A block of a search that is discarded because both
+the dump has not yet read the last coherent word when the first block of the
+next interval is ready, that block and every later one that arrives before
+that read are discarded, and the overrun flag is raised. A block of a search that is discarded because both
 buffers are full raises the flag too.
 
 Modes and bins
@@ -253,8 +253,8 @@ phase 0, zero words and 0 bins.
 ``(S - B) mod 2^32``, with ``B`` the current block number when ``START``
 executes, must lie from 5 to 2^31 - 1, or the command gets error 4. The five
 blocks cover the lanes' seek of the start code phase of both their window
-slots (256 core cycles each, two low-rate blocks) and the sample front's
-wake-up. A fine-time ``START`` with no window on is a parameter error.
+slots (at most 256 core cycles each, two low-rate blocks), which must end
+before block ``S`` has been captured, and the sample front's wake-up. A fine-time ``START`` with no window on is a parameter error.
 
 ``READ_BINS`` payload: bits 10:0 the first bin ``b0``, bits 27:16 the count
 ``n``. ``b0`` and ``n`` are multiples of 4, ``n`` from 4 to 2048 and
@@ -338,7 +338,7 @@ idle          No search. The noncoherent banks hold the last search's sums.
 armed         ``START`` accepted. Lanes seek their windows' start code phases, blocks before ``S`` are dropped.
 correlating   Blocks of an interval are correlated, or the gap blocks pass.
 dumping       A dump runs. Blocks of the next interval that arrive are discarded.
-reporting     The ``PEAKS`` packets are queued, then the state returns to idle.
+reporting     The noncoherent sums are read back window by window and one ``PEAKS`` packet is queued for each, then the state returns to idle.
 ============  ============================================================
 
 =================  =========================================================
@@ -347,7 +347,7 @@ Command            Allowed in
 ``CONFIG``         idle, else error 3
 ``WINDOW``         idle, else error 3
 ``START``          idle, else error 3
-``ABORT``          every state; a search stops at once and sends no ``PEAKS``
+``ABORT``          every state; a search stops at once, and no further ``PEAKS`` are queued
 ``STATUS``         every state
 ``READ_BINS``      idle, else error 3
 =================  =========================================================
@@ -370,6 +370,8 @@ command order, and a packet is never split by another.
   and counters of that search.
 - ``ABORT`` while ``START`` is armed cancels it. ``CONFIG`` or ``WINDOW`` then
   applies to the next ``START`` only.
+- ``ABORT`` during the reporting state sends the ``PEAKS`` packets already
+  queued and no others.
 - ``ABORT`` during a dump leaves the noncoherent sums of the bins already dumped
   updated and the rest from the interval before. Their contents are then
   undefined for the host.
@@ -420,7 +422,9 @@ It
 - drops every response that is queued or partly sent, ``PEAKS`` included,
 - leaves the search, the configuration, the window table and both banks alone.
 
-``PEAKS`` of a search that ends after the host reset are sent as usual. Lost
+``PEAKS`` of a search that reaches its reporting state after the host reset
+are sent as usual. A host reset during the reporting state drops the rest of
+that search's ``PEAKS``, and ``STATUS`` shows the state return to idle. Lost
 responses are not sent again, but the noncoherent sums can be read again with
 ``READ_BINS`` once the search has ended.
 
