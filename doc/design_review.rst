@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed twice before design work, by working concrete
 cases through it: area and pins against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
-design itself. Each fault that could be shown with a failing case is listed
-below with its fix, and the specification carries the fixes. Bench runs are
+design itself. The changes that the implementation made to the architecture
+were reviewed in the same way. Each fault that could be shown with a failing
+case is listed below with its fix, and the specification carries the fixes. Bench runs are
 named by their plusargs, and checks that do not exist yet are marked as not
 built.
 
@@ -117,8 +118,8 @@ First review
      - serious
      - No macro is turned. N0 is mirrored and N1 unturned at the row ends,
        and the rows are 2,842 um of the 2,958 um core width.
-     - Floorplan check in CI, which rejects a turned SRAM (not built yet).
-       Sign-off power grid and macro checks.
+     - Floorplan check in CI, which rejects a turned SRAM. Sign-off power
+       grid and macro checks.
    * - 12
      - ``core_clk`` insertion is estimated at 3.45 to 3.6 ns at the slow
        corner: switch, separate scan mux, root gate and 2.2 mm to the
@@ -193,3 +194,199 @@ Second review
        start block must lead by at least five blocks (at 8 lanes), and a
        nearer one gets error 4.
      - ``+test=errors`` and ``+test=coarse_low``.
+
+Review of the implementation's changes
+--------------------------------------
+
+The implementation departs from the plan in twelve places, and the
+specification now describes the block as built. The dot product is formed
+from eight half-chip sums of the block, shared by all lanes, instead of a
+64-input compressor tree in each lane. The lane pipeline has three stages,
+the carrier and code-rate accumulators sit in the allocator as a ring, the
+seek steps 5 chips a cycle, and the peaks are found by reading the
+noncoherent banks back after the last dump. The next interval is released
+once the dump has issued its last coherent read, an interval with every block
+discarded is counted without a dump, and every discarded block raises the
+overrun flag. The configuration and window table and the core block register
+have clock gates of their own, the window table keeps each PRN as its G2 tap
+mask, an assertion replaces the bank arbiter at 8 lanes, and a block is
+offered only if it was captured from its first sample.
+
+These changes were reviewed in the same way as the plan. Rows 1 to 6 concern
+the half-chip sums and rows 7 to 14 the other changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The specification still gave the plan's sizes: 0.42 mm2 of cells, a
+       2,958 x 1,849 um core, 58 um end strips, 1,016 um of height beside the
+       macro rows, macros at 38% and cells filling an eighth. The build has
+       0.507 mm2 of cells, a 3,005.64 x 1,882.24 um core in a
+       3,046.40 x 1,904.00 um die, end strips of 81.9 and 80.5 um and
+       1,049 um of height.
+     - moderate
+     - Fixed in the specification (Floorplan). The table is the outline
+       computed from the synthesized area, with die and core given
+       separately. The cell count against the requirements' 38,000 is kept
+       in the README.
+     - Floorplan check in CI (aspect ratio and starting utilization).
+   * - 2
+     - The block path stores 1,152 bits for 128 bits of information. Every
+       mixed sample has one zero component, fixed by the sample index, and an
+       odd nonzero one, so 2 bits a sample would do. The 768 buffer flops and
+       384 block-register flops are about 6% of the cell area.
+     - minor
+     - Not changed. Storing 2 bits a sample in the fe buffers and loading the
+       sums straight from the held buffer would save about 25,000 um2 (about
+       5% of the cell area). It is left for a later change of the hand-off,
+       because no limit needs it.
+     - None needed.
+   * - 3
+     - The half-chip sums are carried in 6 bits, but each is even and lies in
+       -12 to 12, so 32 of the 96 bits are constant or copies.
+     - minor
+     - Not changed. Carrying half of each sum in 4 bits would save 32 flops
+       (961 um2, 0.2% of the cell area) and 256 fan-out sinks. It is left for
+       the change of row 2. The timing of the sums into the dot product is
+       part of row 13.
+     - None needed.
+   * - 4
+     - The root clock-gate table listed 12 gates, but the netlist has 14. The
+       configuration and window table and the core block register have gates
+       of their own, and the table did not say which gate clocks the half-chip
+       sums, so the idle budget could not be checked against it.
+     - minor
+     - Fixed in the specification (Power): all 14 gates with their enables,
+       the sums on the allocator gate, and what stays ungated.
+     - Idle power script (not built yet).
+   * - 5
+     - The specification put the south row as C4 to C7, west to east. The
+       floorplan places C7, C6, C5 and C4 west to east, a ring with the north
+       row, so that the lanes and the dump step between neighbouring banks.
+     - minor
+     - Fixed in the specification (Floorplan), text and figure, with the ring
+       as the reason.
+     - Floorplan check in CI (bank order and orientation).
+   * - 6
+     - The noise example was about 2.4% low. With a third of the samples at
+       magnitude 3 the mean square is 11/3, a partial sum is about 10.75 rms
+       and ``CI^2 + CQ^2`` over 256 blocks about 59,000, not 10.5 and 57,000.
+       The advice (``dump_shift`` of 4 or more) stands.
+     - minor
+     - Fixed in the specification (Intervals and dump).
+     - None needed. The figure is an estimate.
+   * - 7
+     - An ``ABORT`` in the reporting state sends part of the ``PEAKS`` set.
+       In a fine search at low rate (16 windows of 60 bins,
+       ``coherent_blocks`` 1, one interval) an ``ABORT`` at block 12.3 gives
+       the packets of windows 0 and 1, and at 13.0 those of windows 0 to 5.
+       *Interface* says that ``ABORT`` sends no ``PEAKS``. The packets stream
+       out during the pass, because the result buffers hold 24 words and a
+       16-window set is 48.
+     - moderate
+     - Not changed. Either *Interface* states the outcome (the ``PEAKS`` of
+       windows queued before the ``ABORT`` executes are sent, and no others),
+       or an ``ABORT`` in reporting leaves the set whole. Open for the
+       interface and the RTL.
+     - Not covered yet. It needs a bench run with an ``ABORT`` in mid-pass on
+       a 16-window search.
+   * - 8
+     - A host reset in the reporting state loses the rest of the ``PEAKS``
+       set. In the same search, with ``host_rst_n`` low from 48,679 to
+       48,879 ns after the packet of window 0, the packets of windows 1 to 15
+       never come, although the search ends later. *Interface* says that
+       ``PEAKS`` of a search that ends after a host reset are sent as usual.
+     - moderate
+     - Not changed. Either the peak unit's records keep going to the
+       formatter after the host reset, or *Interface* states that the rest of
+       the set is dropped and the host must use ``STATUS`` and
+       ``READ_BINS``. Open for the interface and the RTL.
+     - Not covered yet. ``+test=host_reset`` resets only during a one-window
+       pass, and a reset in mid-pass on 16 windows is needed.
+   * - 9
+     - In idle the clock still drives 896 ungated storage flops that are
+       written only when a word moves: the result FIFO storage, the formatter
+       queue and the decoder payload. By an estimate at the typical corner
+       without wires or clock tree, the idle ratio is 16.9% to 21.5% against
+       the 15% limit.
+     - moderate
+     - Fixed in the specification (Power), which names them. No gate is added
+       yet. By the same estimate, gating the result FIFO storage and the
+       queue with their write strobes gives 10.4% to 13.2%, and the idle
+       power measured on bench activity decides.
+     - Idle power script (not built yet).
+   * - 10
+     - The reporting pass was longer than stated, and the specification still
+       described peaks kept during the dump. A window takes its groups plus
+       7 cycles, so 16 windows of 60 bins take 352 cycles, not 240, and a
+       coarse pass about 524. The bench's allowance of 200 cycles after the
+       dump is not derived from the pass.
+     - minor
+     - Fixed in the specification (Peaks), with the reporting time as used
+       bins / 4 + 7 x windows. The bench's allowance is not changed yet.
+     - ``+test=fine_low`` (16 windows).
+   * - 11
+     - The overrun rule of *Interface* and the dump budget of the
+       specification both put the deadline at the end of the dump. The
+       design takes the first block of the next interval once the dump has
+       issued its last coherent read.
+     - minor
+     - Fixed in the specification (Intervals and dump), with the margins of a
+       full fine search at low rate. *Interface* (section Coherent and
+       noncoherent sums) still states the end of the dump. Open for the
+       interface.
+     - Not covered yet. It needs a full fine search at low rate (16 windows
+       of 60 bins, gap 2) in the bench.
+   * - 12
+     - The start lead was derived inconsistently. *Interface* counts 256
+       cycles a slot, and the specification took the first sample of block
+       ``S`` as the deadline (512 cycles at low rate), by which three slots of
+       the present seek (621 cycles) would need 6 blocks, not 5.
+     - minor
+     - Fixed in the specification (Start lead). The deadline is the
+       completion of block ``S`` (640 cycles), and two slots take 414. The
+       package formula is not changed, because it gives 5 blocks at the built
+       8 lanes and keeps 7 for three slots, where only 19 cycles would be
+       left.
+     - ``+test=errors`` and ``+test=coarse_low`` (lead rules). A run at the
+       minimum lead with the worst seek is not in the bench yet.
+   * - 13
+     - The placed timing quoted for the changes (+0.74 ns, run place_01) is
+       from an earlier commit. Placement of the present RTL gives -0.30 ns
+       WNS and -2.21 ns TNS after repair, all in the shortened lane stages
+       and the bank write data. The routed trial reaches +0.66 ns after
+       repair, with the rotation still the worst path.
+     - minor
+     - Not changed. The specification (Lane pipeline) keeps the option of a
+       register between the dot product and the rotation, or between the
+       rotation and the rounding, at one cycle of latency. The figures of the
+       present RTL belong in the run records.
+     - Sign-off setup timing on the routed database.
+   * - 14
+     - The specification said that a coarse search at low rate correlates at
+       most one block in two. The two buffers hold a backlog, and a search
+       with ``coherent_blocks`` 5 correlated 4 of the 5 blocks of its first
+       interval.
+     - minor
+     - Fixed in the specification (Rates and sizes): one block in two in the
+       long run, up to three in a row after a pause.
+     - ``+test=coarse_low``, which accepts every discard set that a
+       plausible timing gives.
+
+The half-chip sums held in every case that was worked: the factored dot
+product equals the 64-tap one for every code phase, half-chip parity, code
+Doppler step, period wrap and block boundary, no sum or dot product can
+saturate, and the low-rate block and dump-gap budgets hold. The other
+changes held in every case that was run against the model: window entries
+rewritten between searches, ``ABORT`` while correlating or dumping, code
+Doppler across discarded blocks, early release with ``coherent_blocks`` 1
+and no gap at both rates, intervals with every block discarded, the overrun
+flag, the tap masks of every PRN used, the bank assertion over 14 cases, and
+fine searches at the minimum lead with seeks to chip 1022.

@@ -6,8 +6,9 @@ receiver. It takes 2-bit samples of the GPS L1 signal from the RF front end,
 correlates them against C/A code replicas over a grid of code offsets (bins)
 and Doppler values, and reports the two strongest bins of each search window
 to the baseband processor. It is one flat level in sky130hd with ten SRAM
-macros and about 38,000 cell instances. One netlist and one layout are
-signed off in three modes: high rate, low rate and scan shift.
+macros, and its outline is computed from the synthesized area. One netlist
+and one layout are signed off in three modes: high rate, low rate and scan
+shift.
 
 The pins, packets, arithmetic, states and resets are specified in
 *Interface*. This page explains how the block is built and where its sizes
@@ -24,15 +25,16 @@ blocks each:
 1. The sample front mixes each sample to baseband with the fs/4 local
    oscillator (the 4.092 MHz IF is a quarter of the sample rate) and fills one
    of two 64-sample block buffers. A full buffer is handed to the core.
-2. For each block, each lane computes one bin per core cycle. A bin is a
-   64-tap I/Q dot product against the replica at the code phase of the bin,
-   rotated by the carrier phase of its window. The partial sum travels through
-   the crossbar to the coherent bank of the bin and is added to its coherent
-   I and Q.
+2. For each block, each lane computes one bin per core cycle. A bin is the
+   I/Q dot product of the block with the replica at the code phase of the
+   bin, formed from eight half-chip sums of the block and rotated by the
+   carrier phase of its window. The partial sum travels through the crossbar
+   to the coherent bank of the bin and is added to its coherent I and Q.
 3. After the last block of an interval, the dump unit squares the coherent
    sums and adds them into the noncoherent banks.
-4. During the last dump, the peak unit keeps the two largest sums of each
-   window, and the formatter sends one ``PEAKS`` packet per window.
+4. After the last dump, the peak unit reads the noncoherent sums back and
+   finds the two largest of each window, and the formatter sends one
+   ``PEAKS`` packet per window.
 
 There are two kinds of search. When the assistance time is exact (fine time),
 up to 16 windows of 4 to 60 bins are placed around the predicted code phases
@@ -68,9 +70,10 @@ each and lane 7 takes 254, and the sweep ends after 256 of the 320 cycles. In
 fine time each lane has two window slots (16 windows over 8 lanes) of at most
 60 bins, which bounds a sweep at 120 cycles. At low rate that leaves 8 cycles
 a block, the tightest margin of the schedule. A coarse search at low rate
-needs 256 cycles for a 128-cycle block, and at most one block in two is
-correlated. The others are discarded and counted, and the search still ends
-on time because intervals are counted by block number.
+needs 256 cycles for a 128-cycle block, so in the long run one block in two
+is correlated. After a pause the two buffers hold a backlog, and up to
+three blocks in a row can be correlated before the others are discarded. Discarded blocks are counted, and the search still
+ends on time because intervals are counted by block number.
 
 The lane count ``LANES`` in ``gps_correlator_pkg`` sets both area and
 throughput, and the built configuration has 8. Eight coherent banks allow at
@@ -98,73 +101,131 @@ Units and their clocks
 =========================  ==============================  ==================================================
 Unit                       Clock                           Function
 =========================  ==============================  ==================================================
-``sample_front``           ``fe_clk``                      Sample capture, fs/4 mixing, two 384-bit block buffers, sample and block counters
-``block_handoff``          ``fe_clk`` and ``core_clk``     Toggle hand-off of full buffers, 384-bit core block register
+``sample_front``           ``fe_clk``                      Pin registers, sample and block counters, fs/4 mixing, buffer clock gate
+``block_handoff``          ``fe_clk`` and ``core_clk``     Two 384-bit block buffers, toggle hand-off, core block register
+``correlator_core``        ``core_clk``                    Search state machine, block accounting, configuration and window table, status counters, root clock gates
 ``half_chip_sums``         ``core_clk``                    Sums of I and Q over each half chip of the block, shared by the lanes
-``correlator_lane`` (x8)   ``core_clk``                    Code generator, dot product, Doppler rotation, one bin a cycle
-``window_allocator``       ``core_clk``                    Window table, bin map, lane schedule, intervals and dump sequencing
+``correlator_lane`` (x8)   ``core_clk``                    Code generator and replica per window slot, dot product, Doppler rotation, one bin a cycle
+``window_allocator``       ``core_clk``                    Bin map, lane schedule, carrier and code-rate ring, block sequencing
 ``lane_crossbar``          ``core_clk``                    Registered 8 x 8 switch from lanes to banks
 ``bank_accumulator`` (x8)  ``core_clk``                    Registered read data, saturating add of I and Q, write back
 ``dump_unit``              ``core_clk``                    Squares, shift, saturating noncoherent add
-``peak_unit``              ``core_clk``                    Two largest sums of each window
+``peak_unit``              ``core_clk``                    Two largest sums of each window, read back after the last dump
 ``command_decoder``        ``core_clk``                    Packet decoding, field checks, command order
 ``result_formatter``       ``core_clk``                    Result packets, status registers, read-out
 ``host_link``              ``host_clk`` and ``core_clk``   Asynchronous FIFOs for the command and result streams
 ``clock_switch``           ``pll_clk`` and ``fe_clk``      Glitch-free core clock mux with the scan override
 =========================  ==============================  ==================================================
 
-``correlator_core`` holds the half-chip sums, the lanes, the allocator, the
-crossbar, the bank accumulators, the dump and peak units and the ten SRAMs.
-SRAMs, clock gates and synchronizers are used only through their wrappers
-(``coherent_bank``, ``noncoherent_bank``, ``clock_gate``, ``sync_bit``,
-``reset_sync`` and ``clock_mux_cell``).
+``correlator_core`` holds every unit from the half-chip sums to the peak
+unit, with the ten SRAMs. SRAMs, clock gates and synchronizers are used only
+through their wrappers (``coherent_bank``, ``noncoherent_bank``,
+``clock_gate``, ``sync_bit``, ``reset_sync`` and ``clock_mux_cell``).
+
+The configuration and the window table (about 1,500 flops) sit in the core on
+a clock gate that opens only in the cycle of a ``CONFIG`` or ``WINDOW``
+write. Each PRN is stored as its 10-bit G2 tap mask, with the two output
+stages of IS-GPS-200 (Table 3-Ia) set, so the lanes need no PRN decoder.
+
+Samples and hand-off
+--------------------
+
+The sample front registers ``sample_data`` at the west pins, counts samples
+and blocks from reset, and mixes each sample onto I or Q as a 3-bit signed
+value. The counters and the pin registers run on the free ``fe_clk``, so
+block numbers keep counting while no search is armed.
+
+The two 384-bit buffers of ``block_handoff`` are filled in turn on the gated
+buffer clock. A full buffer is offered to the core with a toggle, and its
+block number is held beside it from its first sample on. A block is offered
+only if it was captured from its first sample into a free buffer. A block
+that finds both buffers with the core, or that starts while capture is
+disabled, is never offered. The core sees the gap in the block numbers and
+accounts the missing block, as a discarded one if it belongs to an
+interval.
+
+The capture enable (``sample_enable``) is a core register, set while a search
+is armed or running. It reaches the fe domain through a two-flop
+synchronizer, where it opens the buffer clock gate and qualifies capture.
+Because it comes straight from a flop, the crossing never sees a glitch from
+the state decode.
+
+When the core takes a block, for a sweep or to drop it, the same edge
+returns the buffer to the front end and copies it into the core block
+register, which has its own clock gate opened by ``block_take``. The front
+end sees the return two ``fe_clk`` edges later, long after the copy, so the
+buffer is free at once. This is what gives the low-rate hand-off its slack
+(*Design review*, first review, finding 3).
 
 Lane pipeline
 -------------
 
 The replica is constant over each half chip of 8 samples, because bin code
-phases are whole half chips. The block is therefore first reduced to eight
-half-chip sums of I and eight of Q, formed once per block beside the block
-register and shared by all lanes. A dot product is then a signed sum of eight
-terms instead of 64, and the lanes receive 96 bits of sums instead of the
-384-bit block.
+phases are whole half chips and a block is exactly 8 half chips long. The
+block is therefore first reduced to eight half-chip sums of I and eight of
+Q, formed once per block beside the block register and shared by all lanes.
+A dot product is then a signed sum of eight terms instead of 64, which gives
+the 64-tap result of *Interface* exactly, and the lanes receive 96 bits of
+sums instead of the 384-bit block.
 
 The mixer puts each sample on either I or Q, so a half-chip sum has four
-nonzero terms of at most 3 (at most 12). A dot product is at most 96, and
-after rotation a partial sum is at most 135 in magnitude.
+nonzero terms, each odd and at most 3. It is even and lies in -12 to 12, and
+is carried in 6 bits. A dot product lies in -96 to 96, and after rotation a
+partial sum is at most 135 in magnitude. None of these can saturate.
 
-Each lane takes one bin per cycle through these stages. The exact split is
-set from placed timing, with about ten gate levels a stage at the slow
-corner.
+The sums register loads in the cycle after the block register, only for a
+block taken for a sweep, and holds until the next one. The allocator takes
+the next block for a sweep only after every lane has come back from the
+current one, by which time the last bin of each lane has passed the
+dot-product stage.
+
+Each lane takes one bin per cycle through three stages ahead of the crossbar
+register:
 
 =====================  =================================================================
 Stage                  Work
 =====================  =================================================================
-Issue                  Bin address, window slot, replica of the eight half chips
-Dot product            Half-chip sums negated where the replica chip is 1, in
-                       carry-save form, and the cos and sin of the window
-Resolve                Carry-propagate adds, giving ``I_dot`` and ``Q_dot``
-Rotate                 Rotation products and sums in carry-save form, bank decode
-Round                  Rounded partial sums
-Crossbar register      Partial sum and bin address, registered towards the bank
+Issue                  Bin address and bank, replica of the eight half chips, carrier
+                       angle of the window
+Dot product            Half-chip sums added or subtracted by their replica chips, giving
+                       ``I_dot`` and ``Q_dot``, and the cos and sin of the carrier angle
+                       from the quarter-wave table
+Rotation               Four products, sums and rounding to the partial sums, one-hot
+                       bank select
+Crossbar register      Partial sum and bin address, registered at the bank side
 =====================  =================================================================
 
-The code generator is a G1/G2 pair loaded for the PRN of the window.
-Neighbouring bins differ by half a chip, so the lane shifts a new half chip
-into the replica each cycle and takes a new chip from the generator every
-second cycle.
+These stages have the least timing margin of the block. If placed timing
+needs it, a register can be put back between the dot product and the
+rotation, or between the rotation and the rounding. Each costs one cycle of
+latency and no throughput, and the dump margin below can afford it.
 
-For each window slot the lane keeps the generator state at the first bin of
-the sweep and the carrier phase. At the next block it restores that state and
-advances it by 4 chips for each block number that has passed, correlated or
-discarded. The code-rate word of the window accumulates per block, and each
-accumulated half chip moves the code phase of the window by one bin. This
-keeps the peak on its bin over a long search, because at 3 kHz of Doppler
-the code slides by about 2 chips a second.
+Each lane keeps, for each of its window slots, the G1/G2 state, the replica
+of the eight half chips and the half-chip parity at the first bin of the
+slot. During a sweep the lane shifts a new half chip into the replica each
+cycle and takes a new chip from its generator every second cycle, because
+neighbouring bins differ by half a chip.
 
-After ``START`` each lane seeks the start code phase of each of its window
-slots by stepping its generator 4 chips a cycle. A full code period takes at
-most 256 cycles a slot.
+The carrier phase and the code-rate fraction of every window are kept
+centrally in the allocator, as a ring of 16 entries that turns once for every
+block number of the search, swept or not. A turn takes 16 cycles. As a
+window passes the head, its Doppler word is added to its phase and its
+code-rate word to its fraction, and the carry out of the fraction (+1, 0 or
+-1) is kept as the window's code step to the next block. The lanes take the
+top 8 bits of the phase as the table index for the block. A search starts
+with a turn that clears every entry, so the first block has zero phase.
+
+Once a slot has been swept, or at once for a block that is not swept, the
+lane's slot engine moves the slot on by one block. That is 8 half chips, or
+7 or 9 when the code step is -1 or +1 (one bin of code Doppler), and takes
+one cycle with a generator that steps up to 5 chips. Code Doppler matters
+because at 3 kHz the code slides by about 2 chips a second, and a long search
+would smear the peak over several bins.
+
+After ``START`` each lane seeks the start code phase of each of its slots,
+stepping its generator 5 chips a cycle. A slot takes at most 207 cycles
+(1,022 chips in 205 steps, one cycle to build the replica and one to pick
+the slot), so the two slots of a lane take at most 414 cycles.
 
 Bins and banks
 --------------
@@ -186,8 +247,10 @@ lane are packed one after another from the start of its segment. Each lane
 then sweeps one contiguous run of bins, whatever the window sizes, and keeps
 the bank phase ``(k + c) mod 8``. A lane must not leave a bubble between its
 windows, because a bubble would shift its phase onto the bank of a
-neighbour. Below 8 lanes a lane that finds its bank taken waits a cycle, and
-the lowest lane index wins.
+neighbour. At 8 lanes no arbiter is built and every pending lane is granted,
+and an assertion checks in simulation that no two pending lanes share a
+bank. Below 8 lanes a lane that finds its bank taken waits a cycle, and the
+lowest lane index wins.
 
 The crossbar is a registered 8 x 8 switch, and the adder sits at the bank.
 The crossbar is thus outside the read-modify-write loop, which takes one
@@ -207,9 +270,10 @@ allocator never lets a bin come round again in fewer than 4 cycles. That is
 one cycle more than the loop needs. If placed timing asks for it, one more
 register can be added in the write path without changing the allocator. A
 bin comes round only in the next sweep, and a nonempty sweep is at least 4
-cycles long because windows hold at least 4 bins. The allocator still pads a
-shorter sweep with idle cycles, as a guard. The first block of an interval
-writes the partial sum without reading.
+cycles long because windows hold at least 4 bins. No padding is built,
+because the allocator starts a sweep at most once per turn of its ring
+(16 cycles). The first block of an interval writes the partial sum without
+reading.
 
 This loop is the main timing risk of the block. It holds a flop, a 16-bit
 saturating add of I and of Q, and the write data routed round the macro from
@@ -231,7 +295,8 @@ Noncoherent bin ``b`` is stored in bank ``(b/2) mod 2``, address ``b/4``,
 half ``b mod 2``, and a group is one word in each noncoherent bank. A bank
 reads one word and writes one word a cycle, which makes four bins a cycle the
 limit. Each word is read, updated and written once per dump, and the dump has
-no read-modify-write hazard.
+no read-modify-write hazard. In fine time the dump reads the packed run of
+used bins of each lane segment in turn.
 
 =================================  ============  ===================
 Search                             Dump groups   Dump cycles
@@ -239,6 +304,10 @@ Search                             Dump groups   Dump cycles
 Coarse, bins 0 to 2047             512           512
 Fine, 16 windows of 60 bins        240           240
 =================================  ============  ===================
+
+The dump pipeline has six stages: the coherent read, the registered read
+data, the squares, the shift and saturation, the noncoherent read data, and
+the write or saturating add.
 
 The last coarse group holds bins 2046 and 2047, which no search writes. A
 valid mask makes the dump read them as zero, and the power-up contents of the
@@ -249,13 +318,18 @@ Interval ``i`` covers a fixed run of block numbers, given in *Interface*
 other, the first correlated block of the interval writes instead of adding,
 and an interval in which no block was correlated contributes zero. The dump
 starts when the last block number of the interval has passed and the last
-sweep has ended. Counting correlated blocks instead would stretch an interval
-whenever blocks are discarded, and waiting for a last block that is then
-discarded would hang the search.
+sweep has drained from the banks. Counting correlated blocks instead would
+stretch an interval whenever blocks are discarded, and waiting for a last
+block that is then discarded would hang the search.
+
+Every discarded block of an interval raises the overrun flag and counts in
+``STATUS``, whether it arrived while the dump still needed the coherent banks
+or was never captured because both buffers were full.
 
 The ``dump_gap_blocks`` blocks after an interval are not correlated. The last
-sweep and the dump must finish before the first block of the next interval is
-complete, ``1 + dump_gap_blocks`` blocks after the last one:
+sweep and the coherent reads of the dump must be done when the first block of
+the next interval is ready, ``1 + dump_gap_blocks`` blocks after the last
+one:
 
 ===========================  =========  ===========================  ======================
 Search                       Rate       Available, gap of 2          Sweep and dump
@@ -266,47 +340,90 @@ Fine, 960 bins               low        3 x 128 = 384 cycles         120 + 240 =
 Coarse                       low        384 cycles                   768, overruns
 ===========================  =========  ===========================  ======================
 
-The lane, bank and dump pipelines add about fifteen cycles (an estimate from
-the planned stages), which leaves a full fine search at low rate about ten
-cycles in hand. The default gap of 2 is also the smallest that serves both
-main searches. With a gap of 1, a coarse search at high rate has 640 cycles
-and a full fine search at low rate 256, and both overrun.
+The control and the pipelines add 18 cycles to the 360 of a full fine search
+at low rate. In simulation the dump of such an interval ends 378 cycles
+after its last block was taken, and the first block of the next interval is
+decided at 384, 6 cycles later. Blocks of the next interval are taken for a
+sweep as soon as the dump has issued its last coherent read, 7 cycles before
+the dump ends, which leaves 13 cycles in hand. The rest of the dump touches
+only the noncoherent banks, and the first write of the new sweep reaches a
+coherent bank at least seven cycles after that last read. A block that
+arrives while the dump is still reading is discarded.
+
+An interval in which every block was discarded is counted as finished
+without a dump of its own, because its dump would add nothing.
+
+The default gap of 2 is also the smallest that serves both main searches.
+With a gap of 1, a coarse search at high rate has 640 cycles and a full fine
+search at low rate 256, and both overrun.
 
 The dump saturates twice. ``P`` is clipped to 16 bits, and the noncoherent
 add saturates at 65,535. Without the second clip a bin that gets 40,000 in
 two intervals would hold 80,000 - 65,536 = 14,464 and drop out of the peaks.
 
 As an example of choosing ``dump_shift``, take a 2-bit quantizer that puts
-about a third of the samples on magnitude 3. Noise alone then gives a partial
-sum of about 10.5 rms per component. Over intervals of 256 blocks (one
-millisecond), ``CI^2 + CQ^2`` averages about 57,000, and ``dump_shift``
-should be 4 or more to leave room above the noise. This is an estimate and
-depends on the gain of the front end. The coherent sums themselves cannot
-saturate in fewer than 243 full-scale blocks.
+about a third of the samples on magnitude 3, so that the mean square sample
+is 11/3. A dot product of noise then has 32 nonzero terms and about 10.8 rms,
+and a partial sum after rotation about 10.75 rms per component. Over
+intervals of 256 blocks (one millisecond), ``CI^2 + CQ^2`` averages about
+59,000, and ``dump_shift`` should be 4 or more to leave room above the noise.
+This is an estimate and depends on the gain of the front end. The coherent
+sums themselves cannot saturate in fewer than 243 full-scale blocks.
 
-Each dump group belongs to one window, because window sizes and window starts
-are multiples of 4. During the last dump the peak unit compares the four sums
-of a group with the two kept for that window, and the formatter sends the
-``PEAKS`` packets when the dump ends.
+Peaks
+-----
+
+After the last dump the peak unit reads the noncoherent sums of each window
+back, four bins a cycle (one word of each noncoherent bank), and keeps the two
+largest as *Interface* (section Peaks) orders them. Each dump group belongs to
+one window, because window sizes and window starts are multiples of 4. When a
+window has been read, its record is offered to the formatter, which sends it
+as a ``PEAKS`` packet, and the next window is read.
+
+A window takes one cycle for every four bins plus 7 cycles for the pipeline
+and the hand-over to the formatter, so reporting takes
+
+.. code-block:: text
+
+   used_bins / 4 + 7 * windows   cycles
+
+That is 352 cycles for 16 fine windows of 60 bins and about 520 for a coarse
+search, longer if the host holds back the result stream. Reading the sums
+back needs no kept pair per window during the dump, which saves about 900
+flops. Because the packets stream out during the pass, an ``ABORT`` or a
+host reset in the reporting state meets a partly sent set of ``PEAKS``
+(*Design review*, section Review of the implementation's changes, findings 7
+and 8).
 
 Start lead
 ----------
 
 ``START`` names a block at least 5 blocks ahead of the one being filled. The
 seek of the lanes and the wake-up of the sample front both begin when
-``START`` is accepted. At low rate the seek of two window slots takes at most
-2 x 256 = 512 cycles, which is four blocks. The fifth block covers the partly
-elapsed current block. The sample front needs only an enable synchronizer
-and a gate to wake, well within that time, and block ``S`` is captured from
-its first sample. The package derives the lead as ``SLOTS * 256 / 128 + 1``
-blocks. A nearer start block gets error 4.
+``START`` executes. The sample front needs only the enable synchronizer and
+its gate to wake, and block ``S`` is captured from its first sample, at
+least four full blocks later. The seek must be finished when block ``S`` is
+complete, at least five full blocks after ``START``, which is 640 cycles at
+low rate. At 8 lanes the two slots of a lane take at most 414 cycles, which
+leaves over 200 cycles for the decode of ``START``, the wake-up of the lane
+gates and the lag of the core's block number.
+
+The package derives the lead as ``SLOTS * 256 / 128 + 1`` blocks, from a
+bound of 256 cycles a slot. That gives 5 at 8 lanes, and 7 for the three
+slots of 6 or 7 lanes. Three slots of the present seek take 621 cycles,
+which would leave only 19 of the 640 for the rest, so the package keeps 7
+blocks for them. A nearer start block gets error 4.
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1 (width to height) at 46% starting
 utilization. The floorplan script computes it from the synthesized cell area
-and the macro area, and it is fixed at RTL freeze.
+and the macro area, and it is fixed at RTL freeze. The core height is a whole
+number of rows and the core width a whole number of sites, and the die adds a
+margin of at least 10 um for the pins, so the die is exactly 1.6:1 and the
+core 1.597:1. The table gives the outline of run place_01 (*Runs*), computed
+from the synthesis build that sizes it.
 
 =======================================  ==========================================
 Item                                     Value
@@ -314,25 +431,34 @@ Item                                     Value
 Coherent banks                           8 x 479.78 x 397.5 um = 1.526 mm2
 Noncoherent banks                        2 x 683.1 x 416.54 um = 0.569 mm2
 Macro area                               2.095 mm2
-Cell area (plan estimate)                0.42 mm2
-Core area at 46%                         (2.095 + 0.42) / 0.46 = 5.47 mm2
-Core at 1.6:1                            2,958 x 1,849 um
-Macro row                                4 x 479.78 + 683.1 + 4 x 60 = 2,842 um
+Cell area                                0.507 mm2
+Core area at 46%                         (2.095 + 0.507) / 0.46 = 5.657 mm2
+Core                                     3,005.64 x 1,882.24 um (692 rows)
+Die                                      3,046.40 x 1,904.00 um
+Macro row                                4 x 479.78 + 683.1 + 4 x 60.26 = 2,843 um
 =======================================  ==========================================
 
-The macros take 38% of the core, and the cells fill only about an eighth of
+The macros take 37% of the core, and the cells fill only about a seventh of
 the area around them. That room goes to the fan-out of the half-chip sums
 to the lanes, the crossbar and the routing round the macros.
 
-The coherent banks form two rows, C0 to C3 along the north side and C4 to C7
-along the south side, west to east. The noncoherent banks N0 and N1 end the
-rows at the east. A row of five macros with 60 um between neighbours is
-2,842 um against a core width of 2,958 um, which leaves 58 um at each end.
-The width grows with the square root of the cell area. The rows fit as long
-as the cells take at least 0.23 mm2, and the end strips reach the 60 um of
-the inner gaps at about 0.43 mm2. The two rows take 833 um of the 1,849 um
-height, and about 1,016 um remain for the central channel and the two edge
-strips of standard-cell rows.
+The coherent banks form a ring. C0 to C3 run west to east along the north
+side and C4 to C7 run back east to west along the south side, so C3 sits
+above C4 and C0 above C7. Lane ``k`` uses bank ``(k + c) mod 8`` in cycle
+``c``, and the dump reads four consecutive banks, so both step between
+neighbouring banks of the ring. The noncoherent banks N0 and N1 end the rows
+at the east.
+
+A row of five macros with 60.26 um between neighbours is 2,843 um against a
+core width of 3,005.64 um, which leaves 81.9 um at the west end and 80.5 um
+at the east. The width grows with the square root of the cell area. The rows
+fit as long as the cells take at least 0.23 mm2, and the end strips are wider
+than the inner gaps above about 0.43 mm2. The two rows take 833 um of the
+1,882.24 um height (the noncoherent banks are the taller), and 1,049 um
+remain. The strip of rows between the macros and the core edge is 43.1 um at
+the north and 40.9 um (coherent banks) or 42.6 um (N1) at the south. The
+central channel is 1,003.2 um high between the coherent rows and 963.5 um
+between N0 and N1.
 
 .. code-block:: text
 
@@ -343,11 +469,12 @@ strips of standard-cell rows.
      |                                                             |
      |  sample   lanes 0-3      clock switch   dump       command  |
    W |  front    block register root gates     and peak   decoder, | E
-     |  (fe)     allocator                     units      formatter|
-     |           lanes 4-7                                host link|
+     |  (fe)     and sums                      units      formatter|
+     |           allocator                                host link|
+     |           lanes 4-7                                         |
      |                                                             |
      |  read ports face north                                      |
-     |  C4        C5        C6        C7        N1                 |
+     |  C7        C6        C5        C4        N1                 |
      +-------------------------------------------------------------+
                  south: pll_clk, rst_n, rate control, scan
 
@@ -356,21 +483,22 @@ met4 and horizontal sides on met3, and the met5 straps must cross the met4
 sides. The read port of each bank faces the central channel, which means the
 north row is mirrored about the x axis. The write port is on the opposite
 edge, and its data runs round the macro through the side channel. The banks
-in the west half are also mirrored about the y axis, to bring the clock pins
-of all macros towards the core centre. Each macro has pins on all four sides
-(port 0 at the bottom and left, port 1 at the top and right, with four port 1
-address bits at the bottom), and each side needs routing access.
+in the west half (C0 to C2 and C5 to C7) are also mirrored about the y axis,
+to bring the clock pins of all macros towards the core centre. Each macro has
+pins on all four sides (port 0 at the bottom and left, port 1 at the top and
+right, with four port 1 address bits at the bottom), and each side needs
+routing access.
 
 The central channel holds, west to east, the sample front beside the west
-pins, the lanes in two rows of four around the block register with the
-allocator between them, the dump and peak units between N0 and N1, and the
-decoder, formatter and host link at the east edge. The clock switch and the
-root clock gates sit at the core centre, and each bank accumulator sits at the
-read port of its bank. The floorplan script finds macros and pins by query,
-and the placement is refined from placed timing and congestion. The pins
-follow the neighbours: the front end on the west, the host on the east, and
-the PLL, reset, rate control and test pins on the south (*Integration*,
-section Pins).
+pins, the lanes in two rows of four around the block register and the
+half-chip sums with the allocator between them, the dump and peak units
+between N0 and N1, and the decoder, formatter and host link at the east edge.
+The clock switch and the root clock gates sit at the core centre, and each
+bank accumulator sits at the read port of its bank. The floorplan script
+finds macros and pins by query, and the placement is refined from placed
+timing and congestion. The pins follow the neighbours: the front end on the
+west, the host on the east, and the PLL, reset, rate control and test pins on
+the south (*Integration*, section Pins).
 
 Clocking
 --------
@@ -465,26 +593,44 @@ standard-cell power must be at most 15% of that of a coarse search. The
 limit comes from battery life, since the block idles between fixes with its
 clock on. The clock tree is most of the idle power, and gating at the leaves
 alone cannot meet the limit. The big branches are therefore gated at the
-root, right after the clock switch:
+root, right after the clock switch, with 14 gates in all:
 
-=================================  =========  ===========================================
+=================================  =========  ================================================================
 Root gate                          Count      Opens while
-=================================  =========  ===========================================
-Lane                               8          the lane has a sweep or a seek
-Bank accumulators and SRAM clocks  1          a sweep, dump or read-out is running
-Dump and peak units                1          a dump is running or peaks are pending
+=================================  =========  ================================================================
+Lane                               8          a search is armed or running, or the lane's pipeline holds a bin
+Bank accumulators and SRAM clocks  1          a search is armed or running, peaks are being reported, or a
+                                              read-out is running
+Dump and peak units                1          a dump is requested or running, or the peak unit is busy
 Allocator sweep logic              1          a search is armed or running
-Sample front buffers and mixer     1 (fe)     a search is armed or running
-=================================  =========  ===========================================
+Configuration and window table     1          a ``CONFIG`` or ``WINDOW`` write
+Core block register                1          a block is taken (``block_take``)
+Sample front buffers               1 (fe)     the capture enable is set (a search is armed or running)
+=================================  =========  ================================================================
 
-A gate also stays open while its unit has work pending, such as a command, a
-queued result or a read-out. The decoder, the status registers, the switch,
-the read side of the command FIFO with its synchronizers, and the fe-side
-sample and block counters with the hand-off toggles stay ungated. A command
-can then always wake the block, and block numbers keep counting through idle.
-A fine search started at a future block after a long idle time thus gets the
-right code phase. The clock gates are the ``sdlclkp`` cells of the kit
-behind ``clock_gate``, with the test enable on ``scan_en``.
+The bank gate also clocks the crossbar and the read-out pipeline, and the
+allocator gate clocks the half-chip sums. The lane, bank, dump and allocator
+gates stay open for three more cycles after a ``START`` or ``ABORT``, which
+reach the lanes through the allocator. The mixer has no registers of its own
+and feeds the gated buffers.
+
+The search state machine with its block accounting and status counters, the
+decoder, the formatter and response queue, the core side of the host link
+with its synchronizers, and the clock switch stay ungated, so that a command
+can always wake the block and a queued result always leaves. Among them are
+896 storage flops that are written only when a word moves: the result FIFO
+storage (512, on ``core_clk``), the formatter queue (256) and the decoder
+payload (128). They are the largest ungated clock load in idle, and gating
+them with their write strobes is the next step if the idle measurement needs
+it (*Design review*, section Review of the implementation's changes,
+finding 9). The fe-side pin
+registers, the sample and block counters, the hand-off toggles with their
+synchronizers, the held block numbers and the core's current block number
+stay ungated too, so that block numbers keep counting through idle. A fine
+search started at a future block after a long idle time thus gets the right
+code phase. The gate enables come from ungated logic. The clock gates are the
+``sdlclkp`` cells of the kit behind ``clock_gate``, with the test enable on
+``scan_en``.
 
 The power grid has met1 rails, vertical met4 straps and horizontal met5
 straps, and the met5 straps cross the met4 ring sides of each SRAM. Signals
@@ -524,6 +670,8 @@ Run                       What it shows
                           ``START`` under back-pressure
 ``+test=saturation``      Noncoherent saturation, SRAMs started from random contents
 ``+test=coarse_low``      Coarse search at low rate with discards, START lead rules
+``+test=code_doppler``    Code-rate words that move coarse and fine windows across the end
+                          of the code period, and every entry of the rotation table
 ========================  ==================================================================
 
 The sign-off command runs these on the RTL and on the netlists, with coverage
@@ -548,4 +696,4 @@ Idle power                              Idle standard-cell power at most 15% of 
 Outline                                 Aspect ratio 1.6:1 and 46% utilization at the frozen outline
 ======================================  =============================================================
 
-Measured figures are kept in the README and in the run records, not here.
+Measured figures of the layout are kept in the README and in the run records.
