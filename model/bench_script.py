@@ -30,6 +30,8 @@ OP_NOTE = 0x11
 OP_WAIT_RESULT = 0x12
 OP_CHECK_RATE_ACK = 0x13
 OP_EXPECT_COUNTERS = 0x14
+OP_WAIT_PEAKS = 0x15
+OP_END_PREFIX = 0x16
 OP_BEGIN = 0xA0
 
 FORMAT_VERSION = 1
@@ -48,6 +50,7 @@ VALID_RANDOM = 2
 EXPECT_SEARCH = 1
 EXPECT_LIVE_BLOCK = 2
 EXPECT_CAPTURE = 4
+EXPECT_PREFIX = 8
 
 CALL_RANDOM_TRAFFIC = 1
 CALL_RESET_SWEEP = 2
@@ -62,6 +65,7 @@ FIGURES = {
 NONE = MASK32
 
 FE_PERIOD_NS = 30.547
+HOST_PERIOD_NS = 19.231
 SAMPLE_NS = 2 * FE_PERIOD_NS
 BLOCK_NS = 64 * SAMPLE_NS
 
@@ -128,15 +132,29 @@ class Script:
     def wait_result(self, timeout_ns):
         self._op(OP_WAIT_RESULT, 0, [int(timeout_ns)])
 
+    def wait_peaks(self, count, timeout_ns):
+        """Waits until count PEAKS packets of a prefix set have begun to arrive."""
+        self._op(OP_WAIT_PEAKS, 0, [count, int(timeout_ns)])
+
+    def end_prefix(self, total, require_short=True):
+        """Ends a prefix set, after which its PEAKS not yet received are errors.
+
+        With require_short, the whole set having arrived is an error, because
+        the event meant to cut the set came too late to test anything.
+        """
+        self._op(OP_END_PREFIX, 0, [total, 1 if require_short else 0])
+
     # Streams
 
     def send(self, words, wait=True):
         self._op(OP_SEND, 1 if wait else 0, words)
 
-    def expect(self, expected, search=False, capture=False):
+    def expect(self, expected, search=False, capture=False, prefix=False):
         flags = 0
         if search:
             flags |= EXPECT_SEARCH
+        if prefix:
+            flags |= EXPECT_PREFIX
         if expected.live_block:
             flags |= EXPECT_LIVE_BLOCK
         if capture:

@@ -9,13 +9,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, READY_HIGH, READY_LOW,
-                          READY_RANDOM, RESET_BOTH, RESET_CORE, RESET_HOST, VALID_ALWAYS,
-                          VALID_RANDOM, Script)
+from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, HOST_PERIOD_NS,
+                          READY_HIGH, READY_LOW, READY_RANDOM, RESET_BOTH, RESET_CORE, RESET_HOST,
+                          VALID_ALWAYS, VALID_RANDOM, Script)
 from gps_model import (BIN_ADDRESSES, CODE_PHASES, MASK32, OP_ABORT, OP_START, OP_STATUS,
-                       STATE_DUMPING, Config, Correlator, Expected, SearchPlan, Window,
-                       abort_words, config_words, header, read_bins_words, run_search,
-                       start_words, status_words, window_words)
+                       STATE_DUMPING, STATE_IDLE, STATE_REPORTING, Config, Correlator, Expected,
+                       SearchPlan, Window, abort_words, config_words, header, read_bins_words,
+                       run_search, start_words, status_words, window_words)
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word, true_bin
 
 COMMAND = "make cases (python3 model/make_cases.py)"
@@ -38,6 +38,7 @@ class Run:
         self.tag = 0x30
         self.now = 0.0
         self.pending = None
+        self.plan = None
         self.search_end = None
 
     def next_tag(self):
@@ -107,6 +108,7 @@ class Run:
         self.script.blocks(source, start, last - start + 1)
         responses = self.command(start_words(self.next_tag(), start))
         assert not responses, f"{self.name}: START at block {self.block} refused"
+        self.plan = plan
         self.search_end = end_block(plan, start, self.rate)
         return plan
 
@@ -117,6 +119,25 @@ class Run:
         for packet in self.pending.packets:
             self.script.expect(Expected(packet), search=True)
         return self.pending
+
+    def expect_prefix(self):
+        """The running search's PEAKS are expected from here on, of which the
+        bench takes any prefix in window order until end_prefix."""
+        self.pending = self.model.search_result(self.script.block_data())
+        for packet in self.pending.packets:
+            self.script.expect(Expected(packet), search=True, prefix=True)
+        return self.pending
+
+    def wait_first_peaks(self):
+        """Waits for the first PEAKS of a prefix set, which puts the search in
+        its reporting state."""
+        self.script.wait_peaks(1, drain_time(max(self.search_end - self.now, 0) + 4))
+        self.now = max(self.now, self.search_end)
+
+    def report_ns(self):
+        """Time that the running search takes to report, PEAKS transfer included."""
+        cycles = report_cycles(self.plan)
+        return cycles * core_period_ns(self.rate) + peaks_transfer_ns(self.plan)
 
     def done(self):
         self.model.complete(self.pending)
@@ -134,15 +155,39 @@ class Run:
         self.script.write(os.path.join(directory, f"{self.name}.hex"))
 
 
+# Cycles that control and pipelines add to the sweep and dump of an interval
+DUMP_CONTROL_CYCLES = 18
+
+
+def core_period_ns(rate):
+    return 12.219 if rate == "high" else 30.547
+
+
+def report_cycles(plan):
+    """Reporting pass: one cycle per four bins and seven per window."""
+    return math.ceil(plan.used_bins / 4) + 7 * len(plan.entries)
+
+
+def peaks_transfer_ns(plan):
+    return 3 * len(plan.entries) * HOST_PERIOD_NS
+
+
 def end_block(plan, start, rate):
-    """Block by which the search has surely sent its PEAKS."""
+    """Block by which the search has surely sent its PEAKS.
+
+    The last block is complete one block after it starts. Its sweep, the last
+    dump and the reporting pass follow, then the PEAKS cross to the host. A
+    coarse search at low rate can still have two sweeps queued. One block more
+    covers the crossings.
+    """
     config = plan.config
     cycles = 320 if rate == "high" else 128
     coarse = config.mode == 0
     sweep = 256 if coarse else 120
     dump = (BIN_ADDRESSES if coarse else plan.used_bins) // 4
     backlog = 2 * sweep if (coarse and rate == "low") else 0
-    after = 1 + (sweep + backlog + dump + 200) / cycles
+    core_cycles = sweep + backlog + dump + DUMP_CONTROL_CYCLES + report_cycles(plan)
+    after = 1 + core_cycles / cycles + peaks_transfer_ns(plan) / BLOCK_NS
     return plan.last_block(start) + math.ceil(after) + 1
 
 
@@ -156,6 +201,13 @@ def fine_window(satellite, start, target_bin, bins):
     phase = int(math.floor(q0)) - target_bin
     return Window(satellite.prn, phase % CODE_PHASES, doppler_word(satellite.doppler_hz),
                   code_rate_word(satellite.code_rate), bins)
+
+
+def spread_windows(satellites, start, sizes):
+    """One window for each size, on the satellites in turn, each with its signal at another bin."""
+    return {index: fine_window(satellites[index % len(satellites)], start,
+                               (4 * index + 3) % bins, bins)
+            for index, bins in enumerate(sizes)}
 
 
 def code_phase_for(start, half_chips, code_rate=0.0):
@@ -194,7 +246,7 @@ def workload():
 
 
 def fine_low():
-    run = Run("fine_low", "low", watchdog_us=500)
+    run = Run("fine_low", "low", watchdog_us=900)
     start = 8
     satellites = [
         Satellite(3, code_phase_for(start, 411.0), doppler_hz=1200.0, amplitude=1.3,
@@ -232,6 +284,63 @@ def fine_low():
     run.read_bins(0, 256)
     run.read_bins(1792, 128)
     run.drain()
+
+    # Sixteen windows of 60 bins, the whole of a low-rate block, over several
+    # intervals with the default gap
+    run.script.note("fine_low: sixteen windows of 60 bins, three intervals")
+    start = run.block + 7
+    satellites = [
+        Satellite(1, code_phase_for(start, 1300.0), doppler_hz=-2200.0, amplitude=1.2),
+        Satellite(11, code_phase_for(start, 240.0), doppler_hz=600.0, amplitude=1.2),
+        Satellite(18, code_phase_for(start, 920.0), doppler_hz=3400.0, amplitude=1.2),
+        Satellite(28, code_phase_for(start, 1650.0), doppler_hz=-150.0, amplitude=1.2),
+    ]
+    source = SignalSource(satellites, noise=1.0, seed=24)
+    config = Config(coherent_blocks=2, noncoherent_count=3, mode=1, dump_gap_blocks=2,
+                    dump_shift=3)
+    run.configure(config, spread_windows(satellites, start, [60] * 16))
+    run.at(run.block + 1, 0.3, deadline=True)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+
+    # START at the least lead, every window starting at chip 1021 or 1022,
+    # so that each lane seeks the longest way for both of its windows
+    run.script.note("fine_low: START 5 blocks ahead, start phases near chip 1022")
+    ahead = run.block + 1
+    run.at(ahead, 0.1)
+    start = ahead + 2 + 5
+    satellites = [
+        Satellite(7, code_phase_for(start, 5.0), doppler_hz=1700.0, amplitude=1.5),
+        Satellite(19, code_phase_for(start, 12.0), doppler_hz=-2600.0, amplitude=1.5),
+        Satellite(23, code_phase_for(start, 17.0), doppler_hz=800.0, amplitude=1.5),
+        Satellite(32, code_phase_for(start, 3.0), doppler_hz=-400.0, amplitude=1.5),
+    ]
+    source = SignalSource(satellites, noise=1.0, seed=25)
+    sizes = [60, 40, 60, 24, 60, 60, 44, 60, 60, 52, 60, 60, 36, 60, 60, 48]
+    windows = {}
+    for index, bins in enumerate(sizes):
+        satellite = satellites[index % 4]
+        windows[index] = Window(satellite.prn, CODE_PHASES - 1 - index % 4,
+                                doppler_word(satellite.doppler_hz),
+                                code_rate_word(satellite.code_rate), bins)
+    config = Config(coherent_blocks=3, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=4)
+    run.configure(config, windows)
+    run.at(ahead + 2, 0.3, deadline=True)
+    assert start - run.block == 5
+    run.start(start, source)
+    result = run.finish()
+    offsets = {index: (true_bin(satellites[index % 4], start) - window.phase) % CODE_PHASES
+               for index, window in windows.items()}
+    found = [index for index, peaks in result.peak_bins.items()
+             if min(abs(peak - offsets[index]) for peak in peaks) < 1.5]
+    assert len(found) >= 12, result.peak_bins
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
     return run
 
 
@@ -262,6 +371,28 @@ def idle():
     run.drain(run.search_end)
     run.status()
     run.drain()
+
+    # Dumps back to back. With no gap, each one-block interval's dump runs
+    # while the next block is swept, and 744 bins make the sweep of lane 0
+    # (120 bins) and the dump (186 groups) fill all but a few cycles of a block.
+    start = run.block + 7
+    satellites = [Satellite(13, code_phase_for(start, 1020.0), doppler_hz=-2400.0, amplitude=1.1),
+                  Satellite(24, code_phase_for(start, 260.0), doppler_hz=1500.0, amplitude=1.1)]
+    source = SignalSource(satellites, noise=1.0, seed=32)
+    sizes = [60, 44, 48, 40, 52, 44, 48, 40, 60, 44, 40, 48, 40, 44, 44, 48]
+    assert sum(sizes) == 744 and sizes[0] + sizes[8] == 120
+    windows = spread_windows(satellites, start, sizes)
+    config = Config(coherent_blocks=1, noncoherent_count=4, mode=1, dump_gap_blocks=0,
+                    dump_shift=1)
+    run.script.note("idle: 744 bins at high rate, one-block intervals without a gap")
+    run.configure(config, windows)
+    run.at(run.block + 1, 0.3, deadline=True)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(0, 2048)
+    run.drain(run.now + 6)
     return run
 
 
@@ -413,6 +544,40 @@ def host_reset():
     run.script.reset(RESET_HOST, after_results=10, phase_ps=5000)
     run.script.ready(READY_HIGH)
     run.read_bins(0, 256)
+    run.status()
+    run.drain()
+
+    # Host reset as the first PEAKS of sixteen windows arrives. The rest of
+    # the set is dropped, the search ends, and its sums stay readable.
+    run.script.note("host_reset: host_rst_n in the reporting state of sixteen windows")
+    start = run.block + 7
+    satellites = [Satellite(9, code_phase_for(start, 1800.0), doppler_hz=-1100.0, amplitude=1.0),
+                  Satellite(20, code_phase_for(start, 550.0), doppler_hz=2700.0, amplitude=1.0)]
+    source = SignalSource(satellites, noise=1.0, seed=62)
+    sizes = [60, 32, 60, 60, 36, 60, 60, 60, 60, 60, 28, 60, 60, 60, 60, 48]
+    config = Config(coherent_blocks=2, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=2)
+    run.configure(config, spread_windows(satellites, start, sizes))
+    run.at(run.block + 1, 0.3, deadline=True)
+    plan = run.start(start, source)
+    run.expect_prefix()
+    run.wait_first_peaks()
+    run.script.reset(RESET_HOST, phase_ps=2500)
+    run.script.end_prefix(len(plan.entries))
+    run.status(states=[STATE_REPORTING, STATE_IDLE])
+    run.done()
+    run.drain()
+    run.wait_ns(run.report_ns())
+    run.status()
+    run.read_bins(0, 2048)
+    run.drain(run.now + 6)
+
+    # The next search reports in full
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
     run.status()
     run.drain()
     return run
@@ -579,6 +744,39 @@ def errors():
     run.script.ready(READY_HIGH)
     run.drain(run.search_end)
     run.status()
+    run.drain()
+
+    # ABORT as soon as the first PEAKS of sixteen windows arrives, while the
+    # rest are still being read back
+    run.script.note("errors: ABORT in the reporting state of sixteen windows")
+    start = run.block + 7
+    satellites = [Satellite(4, code_phase_for(start, 1400.0), doppler_hz=2000.0, amplitude=1.0),
+                  Satellite(15, code_phase_for(start, 90.0), doppler_hz=-900.0, amplitude=1.0),
+                  Satellite(26, code_phase_for(start, 700.0), doppler_hz=300.0, amplitude=1.0)]
+    source = SignalSource(satellites, noise=1.0, seed=84)
+    sizes = [60, 60, 56, 60, 48, 60, 60, 52, 60, 44, 60, 60, 60, 40, 60, 60]
+    config = Config(coherent_blocks=1, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=1)
+    run.configure(config, spread_windows(satellites, start, sizes))
+    run.at(run.block + 1, 0.3, deadline=True)
+    plan = run.start(start, source)
+    run.expect_prefix()
+    run.wait_first_peaks()
+    run.command(abort_words(run.next_tag()))
+    run.pending = None
+    run.status()
+    run.script.drain(drain_time(2), responses_only=True)
+    run.wait_ns(run.report_ns())
+    run.script.end_prefix(len(plan.entries))
+
+    # The table stands, and the next search reports in full
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(0, 256)
     run.drain()
     return run
 
