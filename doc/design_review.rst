@@ -30,8 +30,8 @@ First review
      - The read side of the command FIFO and its synchronizers are ungated,
        and a gate stays open while its unit has a command, a queued result or
        a read-out pending.
-     - ``+test=idle``, which ends with ``STATUS`` and a full search. Idle
-       power script on that run (not built yet).
+     - ``+test=idle``, which ends with ``STATUS`` and a full search. Idle-power
+       check on that run.
    * - 2
      - Gating the whole sample front stops block numbering. After 100 idle
        blocks every block number is 0.39 ms late, the code phase is 400 chips
@@ -92,7 +92,7 @@ First review
        ``rate_ack`` falls, raise ``rate_sel`` only once the PLL runs at its
        frequency.
      - ``+test=rate_switch``. Settling and pulse width by the rate-switch
-       simulation (not built yet).
+       check.
    * - 9
      - With 6 or 7 lanes, windows 6, 7, 14 and 15 (or 7 and 15) have no lane,
        and a 6-lane coarse sweep (341 cycles) exceeds the 320-cycle block.
@@ -173,8 +173,8 @@ Second review
      - serious
      - ``test_mode`` forces both functional gates off after their enable
        flops, and the PLL-side flops get a scan clock mux.
-     - Scan shift simulation with ``fe_clk`` and ``pll_clk`` toggling (not
-       built yet).
+     - Scan flush check through all 16 chains, with ``fe_clk`` and
+       ``pll_clk`` toggling.
    * - 5
      - The architecture left open whether discarded blocks count towards an
        interval. Counting correlated blocks stretches the interval, and
@@ -213,7 +213,9 @@ mask, an assertion replaces the bank arbiter at 8 lanes, and a block is
 offered only if it was captured from its first sample.
 
 These changes were reviewed in the same way as the plan. Rows 1 to 6 concern
-the half-chip sums and rows 7 to 14 the other changes.
+the half-chip sums and rows 7 to 14 the other changes. Row 15 was found while
+the early release of row 11 was being described, and row 16 in the review of
+the dump queueing and storage gating that fixed rows 15 and 9.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +265,10 @@ the half-chip sums and rows 7 to 14 the other changes.
        of their own, and the table did not say which gate clocks the half-chip
        sums, so the idle budget could not be checked against it.
      - minor
-     - Fixed in the specification (Power): all 14 gates with their enables,
-       the sums on the allocator gate, and what stays ungated.
-     - Idle power script (not built yet).
+     - Fixed in the specification (Power): every gate with its enables
+       (14 then, 23 since row 9), the sums on the allocator gate, and what
+       stays ungated.
+     - Idle-power check.
    * - 5
      - The specification put the south row as C4 to C7, west to east. The
        floorplan places C7, C6, C5 and C4 west to east, a ring with the north
@@ -291,12 +294,11 @@ the half-chip sums and rows 7 to 14 the other changes.
        out during the pass, because the result buffers hold 24 words and a
        16-window set is 48.
      - moderate
-     - Not changed. Either *Interface* states the outcome (the ``PEAKS`` of
-       windows queued before the ``ABORT`` executes are sent, and no others),
-       or an ``ABORT`` in reporting leaves the set whole. Open for the
-       interface and the RTL.
-     - Not covered yet. It needs a bench run with an ``ABORT`` in mid-pass on
-       a 16-window search.
+     - *Interface* states the outcome: an ``ABORT`` in the reporting state
+       sends the ``PEAKS`` already queued and no others. The RTL is not
+       changed.
+     - ``+test=errors``: ``ABORT`` in the reporting state of a 16-window
+       search.
    * - 8
      - A host reset in the reporting state loses the rest of the ``PEAKS``
        set. In the same search, with ``host_rst_n`` low from 48,679 to
@@ -304,12 +306,11 @@ the half-chip sums and rows 7 to 14 the other changes.
        never come, although the search ends later. *Interface* says that
        ``PEAKS`` of a search that ends after a host reset are sent as usual.
      - moderate
-     - Not changed. Either the peak unit's records keep going to the
-       formatter after the host reset, or *Interface* states that the rest of
-       the set is dropped and the host must use ``STATUS`` and
-       ``READ_BINS``. Open for the interface and the RTL.
-     - Not covered yet. ``+test=host_reset`` resets only during a one-window
-       pass, and a reset in mid-pass on 16 windows is needed.
+     - *Interface* states that a host reset in the reporting state drops the
+       rest of the search's ``PEAKS``, and that the sums can be read with
+       ``READ_BINS``. The RTL is not changed.
+     - ``+test=host_reset``: ``host_rst_n`` in the reporting state of a
+       16-window search.
    * - 9
      - In idle the clock still drives 896 ungated storage flops that are
        written only when a word moves: the result FIFO storage, the formatter
@@ -317,11 +318,13 @@ the half-chip sums and rows 7 to 14 the other changes.
        without wires or clock tree, the idle ratio is 16.9% to 21.5% against
        the 15% limit.
      - moderate
-     - Fixed in the specification (Power), which names them. No gate is added
-       yet. By the same estimate, gating the result FIFO storage and the
-       queue with their write strobes gives 10.4% to 13.2%, and the idle
-       power measured on bench activity decides.
-     - Idle power script (not built yet).
+     - Fixed by gating. The FIFO storage and first-word registers, the
+       formatter queue, the decoder's header, payload and start lead, and
+       the held and available block numbers get gates opened by their
+       writes (23 gates, 14 before). Flops clocked in idle fell from 1,548 to
+       427 (core), 344 to 56 (host) and 123 to 59 (fe).
+     - Idle-power check on ``+test=idle`` and ``+test=workload``. The
+       measured ratio is in the README.
    * - 10
      - The reporting pass was longer than stated, and the specification still
        described peaks kept during the dump. A window takes its groups plus
@@ -330,7 +333,8 @@ the half-chip sums and rows 7 to 14 the other changes.
        dump is not derived from the pass.
      - minor
      - Fixed in the specification (Peaks), with the reporting time as used
-       bins / 4 + 7 x windows. The bench's allowance is not changed yet.
+       bins / 4 + 7 x windows. The bench's end allowance is now derived from
+       the reporting time.
      - ``+test=fine_low`` (16 windows).
    * - 11
      - The overrun rule of *Interface* and the dump budget of the
@@ -340,10 +344,8 @@ the half-chip sums and rows 7 to 14 the other changes.
      - minor
      - Fixed in the specification (Intervals and dump), with the margins of a
        full fine search at low rate. *Interface* (section Coherent and
-       noncoherent sums) still states the end of the dump. Open for the
-       interface.
-     - Not covered yet. It needs a full fine search at low rate (16 windows
-       of 60 bins, gap 2) in the bench.
+       noncoherent sums) puts the deadline at the dump's last coherent read.
+     - ``+test=fine_low``: 16 windows of 60 bins at low rate, gap 2.
    * - 12
      - The start lead was derived inconsistently. *Interface* counts 256
        cycles a slot, and the specification took the first sample of block
@@ -355,8 +357,10 @@ the half-chip sums and rows 7 to 14 the other changes.
        package formula is not changed, because it gives 5 blocks at the built
        8 lanes and keeps 7 for three slots, where only 19 cycles would be
        left.
-     - ``+test=errors`` and ``+test=coarse_low`` (lead rules). A run at the
-       minimum lead with the worst seek is not in the bench yet.
+     - ``+test=errors`` and ``+test=coarse_low`` (lead rules).
+       ``+test=fine_low``: ``START`` at the minimum lead with start phases
+       near chip 1022, the longest seek. *Interface* states that the seek
+       must end before block ``S`` is captured.
    * - 13
      - The placed timing quoted for the changes (+0.74 ns, run place_01) is
        from an earlier commit. Placement of the present RTL gives -0.30 ns
@@ -379,6 +383,35 @@ the half-chip sums and rows 7 to 14 the other changes.
        long run, up to three in a row after a pause.
      - ``+test=coarse_low``, which accepts every discard set that a
        plausible timing gives.
+   * - 15
+     - The early release of row 11 lets the last block of an interval be
+       swept in the dump's last cycles. The interval then ended with the dump
+       still running, was taken for one with every block discarded, and its
+       dump was dropped. A fine search at high rate with ``coherent_blocks``
+       1, 4 intervals, ``dump_gap_blocks`` 0 and 744 to 756 used bins drops
+       such dumps, with no flag raised.
+     - serious
+     - An interval that ends while a dump is requested or running gets its
+       dump requested again if it had a swept block, waiting behind the
+       running one with the final-interval flag. Only an interval with no
+       swept block skips its dump. While a request waits every block is
+       discarded, so two never wait, and the data flag clears when the
+       interval ends.
+     - ``+test=idle``, which runs the 744-bin case.
+   * - 16
+     - ``START`` executing in the cycle a block is offered (``ABORT`` and
+       ``START`` back to back) lets a block from before ``S`` be correlated.
+       After a search from block 9, a ``START`` for block 20 met block 11,
+       whose registered comparisons still held the old numbers (lead 0).
+       Block 11 became the first block of interval 0 and block 20 was
+       dropped as late, with no overrun shown. This hits about 1 in 320 such
+       pairs at high rate. The fault is older than rows 9 and 15.
+     - moderate
+     - Block decisions are held for three cycles after ``START``, as after a
+       decision, so the first decision uses the new numbers. A block that
+       waits stays offered and is decided after the hold.
+     - ``+test=errors``: ``ABORT`` and ``START`` swept across a block
+       hand-off.
 
 The half-chip sums held in every case that was worked: the factored dot
 product equals the 64-tap one for every code phase, half-chip parity, code
@@ -390,3 +423,15 @@ Doppler across discarded blocks, early release with ``coherent_blocks`` 1
 and no gap at both rates, intervals with every block discarded, the overrun
 flag, the tap masks of every PRN used, the bank assertion over 14 cases, and
 fine searches at the minimum lead with seeks to chip 1022.
+
+The fixes of rows 9 and 15 held in every case that was run against the
+model with the discard set that the RTL chose: dumps queued at both rates,
+a final interval queued or skipped behind a dump, an ``ABORT`` meeting a
+running and a waiting dump, and coarse searches with skipped intervals. Two
+requests never waited at once in over 100 traced runs. Each gated register
+loads under exactly its old condition, a word written in the cycle its gate
+opens is kept, and a host reset does not depend on a gated clock, because
+every gated register with a reset has an asynchronous one. Gate-level
+simulation with the kit's gate model, timing and crossings on the new gated
+clocks (two of whose enables come from host ports), a scan flush of this
+netlist, and the 6- and 7-lane configurations were not checked.

@@ -72,8 +72,9 @@ fine time each lane has two window slots (16 windows over 8 lanes) of at most
 a block, the tightest margin of the schedule. A coarse search at low rate
 needs 256 cycles for a 128-cycle block, so in the long run one block in two
 is correlated. After a pause the two buffers hold a backlog, and up to
-three blocks in a row can be correlated before the others are discarded. Discarded blocks are counted, and the search still
-ends on time because intervals are counted by block number.
+three blocks in a row can be correlated before the others are discarded.
+Discarded blocks are counted, and the search still ends on time because
+intervals are counted by block number.
 
 The lane count ``LANES`` in ``gps_correlator_pkg`` sets both area and
 throughput, and the built configuration has 8. Eight coherent banks allow at
@@ -143,6 +144,17 @@ that finds both buffers with the core, or that starts while capture is
 disabled, is never offered. The core sees the gap in the block numbers and
 accounts the missing block, as a discarded one if it belongs to an
 interval.
+
+The core decides on an offered block in the cycle after it appears, from
+registered comparisons of its number with the start block and with the next
+block it expects. The comparisons and the allocator's ready are stale for
+three cycles after a decision, and also after ``START``, which loads new
+block numbers, so decisions are held for three cycles after either. Without
+the hold after ``START``, an ``ABORT`` and ``START`` sent back to back let a
+block that was captured before the ``ABORT`` and offered in the ``START``
+cycle be compared with the old search's numbers, and it was correlated as the
+first block of interval 0 (*Design review*, section Review of the
+implementation's changes, finding 16).
 
 The capture enable (``sample_enable``) is a core register, set while a search
 is armed or running. It reaches the fe domain through a two-flop
@@ -350,8 +362,23 @@ only the noncoherent banks, and the first write of the new sweep reaches a
 coherent bank at least seven cycles after that last read. A block that
 arrives while the dump is still reading is discarded.
 
-An interval in which every block was discarded is counted as finished
-without a dump of its own, because its dump would add nothing.
+Because of this early release, an interval can end while the dump of the one
+before is still requested or running. If one of its blocks was swept, its
+dump is requested again and waits behind the running one, and the
+final-interval flag travels with the request. Only an interval with no swept
+block skips its dump, and it is counted as finished, because its dump would
+add nothing. While a request waits every block is discarded, so two requests
+never wait at once, and an assertion checks this in simulation. The
+interval's data flag clears when the interval ends, not when its dump
+starts.
+
+As an example, take a fine search at high rate with ``coherent_blocks`` 1,
+four intervals, ``dump_gap_blocks`` 0 and 744 to 756 used bins. The sweep of
+lane 0 (120 bins) and the dump (186 to 189 groups) fill all but a few cycles
+of a block, and the last block of an interval is swept in the last cycles of
+the dump before it. Before dumps were queued, such an interval was taken
+for one with every block discarded, and its dump was dropped (finding 15 of
+the same section).
 
 The default gap of 2 is also the smallest that serves both main searches.
 With a gap of 1, a coarse search at high rate has 640 cycles and a full fine
@@ -390,10 +417,11 @@ and the hand-over to the formatter, so reporting takes
 That is 352 cycles for 16 fine windows of 60 bins and about 520 for a coarse
 search, longer if the host holds back the result stream. Reading the sums
 back needs no kept pair per window during the dump, which saves about 900
-flops. Because the packets stream out during the pass, an ``ABORT`` or a
-host reset in the reporting state meets a partly sent set of ``PEAKS``
-(*Design review*, section Review of the implementation's changes, findings 7
-and 8).
+flops. The packets stream out during the pass, so an ``ABORT`` or a host
+reset in the reporting state meets a partly sent set. *Interface* states the
+outcome (sections Order and shared resources, and Resets): an ``ABORT``
+sends the ``PEAKS`` already queued and no others, and a host reset drops the
+rest of the set.
 
 Start lead
 ----------
@@ -402,11 +430,11 @@ Start lead
 seek of the lanes and the wake-up of the sample front both begin when
 ``START`` executes. The sample front needs only the enable synchronizer and
 its gate to wake, and block ``S`` is captured from its first sample, at
-least four full blocks later. The seek must be finished when block ``S`` is
-complete, at least five full blocks after ``START``, which is 640 cycles at
-low rate. At 8 lanes the two slots of a lane take at most 414 cycles, which
-leaves over 200 cycles for the decode of ``START``, the wake-up of the lane
-gates and the lag of the core's block number.
+least four full blocks later. The seek must end before block ``S`` has been
+captured in full, at least five full blocks after ``START``, which is 640
+cycles at low rate. At 8 lanes the two slots of a lane take at most 414
+cycles, which leaves over 200 cycles for the decode of ``START``, the wake-up
+of the lane gates and the lag of the core's block number.
 
 The package derives the lead as ``SLOTS * 256 / 128 + 1`` blocks, from a
 bound of 256 cycles a slot. That gives 5 at 8 lanes, and 7 for the three
@@ -526,6 +554,14 @@ side opens only after it has seen the other closed. This gives the settling
 time and pulse width stated in *Interface* (section Rate switch).
 ``rate_ack`` is the enable of the PLL side.
 
+Each side sees the other's enable through synchronizers that reset to 1.
+After a reset each side therefore takes the other's gate as open, and
+neither opens before it has seen the other closed. With a reset value of 0,
+both gates opened together for a few cycles after the reset was released,
+and ``core_clk`` had a low pulse of 0.7 to 1.2 ns. The rate-switch check
+starts its switches from random resets, and over 300 switches it finds no
+pulse below 6.11 ns.
+
 The output stage is three AND gates and an OR. ``test_mode`` forces both
 functional gates shut after their enable flops and opens the scan branch.
 ``core_clk`` thus passes the same combining gate in all modes, and no
@@ -593,44 +629,65 @@ standard-cell power must be at most 15% of that of a coarse search. The
 limit comes from battery life, since the block idles between fixes with its
 clock on. The clock tree is most of the idle power, and gating at the leaves
 alone cannot meet the limit. The big branches are therefore gated at the
-root, right after the clock switch, with 14 gates in all:
+root, right after the clock switch (the lanes, the bank accumulators, the
+dump and peak units and the allocator). Every other register bank that is
+written only now and then has a gate of its own, opened in the cycle that
+writes it. There are 23 gates in all:
 
-=================================  =========  ================================================================
-Root gate                          Count      Opens while
-=================================  =========  ================================================================
-Lane                               8          a search is armed or running, or the lane's pipeline holds a bin
-Bank accumulators and SRAM clocks  1          a search is armed or running, peaks are being reported, or a
-                                              read-out is running
-Dump and peak units                1          a dump is requested or running, or the peak unit is busy
-Allocator sweep logic              1          a search is armed or running
-Configuration and window table     1          a ``CONFIG`` or ``WINDOW`` write
-Core block register                1          a block is taken (``block_take``)
-Sample front buffers               1 (fe)     the capture enable is set (a search is armed or running)
-=================================  =========  ================================================================
+===========================================  ==========  =====  ==========================================================
+Gate                                         Clock       Count  Opens while
+===========================================  ==========  =====  ==========================================================
+Lane                                         core        8      a search is armed or running, or the lane's pipeline
+                                                                holds a bin
+Bank accumulators and SRAM clocks            core        1      a search is armed or running, peaks are being reported,
+                                                                or a read-out is running
+Dump and peak units                          core        1      a dump is requested or running, or the peak unit is busy
+Allocator sweep logic                        core        1      a search is armed or running
+Configuration, window table, start block     core        1      a ``CONFIG``, ``WINDOW`` or ``START`` is executed
+Core block register                          core        1      a block is taken (``block_take``)
+Available block number                       core        1      the hand-off offers a new block
+Decoder header and payload                   core        1      a word is read from the command FIFO
+Decoder start lead                           core        1      the two steps of the start-lead subtraction
+Formatter queue                              core        1      a packet is loaded, a word is appended or a word leaves
+Result FIFO storage                          core        1      a word is written (the formatter's write)
+Command FIFO first-word register             core        1      a word moves into the register
+Command FIFO storage                         host        1      a word is pushed (``cmd_valid`` and ``cmd_ready``)
+Result FIFO first-word register              host        1      a word moves into the register
+Sample front buffers                         fe          1      the capture enable is set (a search is armed or running)
+Held block numbers                           fe          1      the first sample of a block goes into a free buffer
+===========================================  ==========  =====  ==========================================================
 
 The bank gate also clocks the crossbar and the read-out pipeline, and the
-allocator gate clocks the half-chip sums. The lane, bank, dump and allocator
-gates stay open for three more cycles after a ``START`` or ``ABORT``, which
-reach the lanes through the allocator. The mixer has no registers of its own
-and feeds the gated buffers.
+allocator gate clocks the half-chip sums and the block-number comparisons.
+The lane, bank, dump and allocator gates stay open for three more cycles
+after a ``START`` or ``ABORT``, which reach the lanes through the allocator.
+The mixer has no registers of its own and feeds the gated buffers.
 
 The search state machine with its block accounting and status counters, the
-decoder, the formatter and response queue, the core side of the host link
-with its synchronizers, and the clock switch stay ungated, so that a command
-can always wake the block and a queued result always leaves. Among them are
-896 storage flops that are written only when a word moves: the result FIFO
-storage (512, on ``core_clk``), the formatter queue (256) and the decoder
-payload (128). They are the largest ungated clock load in idle, and gating
-them with their write strobes is the next step if the idle measurement needs
-it (*Design review*, section Review of the implementation's changes,
-finding 9). The fe-side pin
-registers, the sample and block counters, the hand-off toggles with their
-synchronizers, the held block numbers and the core's current block number
-stay ungated too, so that block numbers keep counting through idle. A fine
-search started at a future block after a long idle time thus gets the right
-code phase. The gate enables come from ungated logic. The clock gates are the
-``sdlclkp`` cells of the kit behind ``clock_gate``, with the test enable on
-``scan_en``.
+control of the decoder and the formatter, the pointers and synchronizers of
+both FIFOs, and the clock switch stay ungated, so that a command can always
+wake the block and a queued result always leaves. The fe-side pin registers,
+the sample and block counters, the hand-off toggles with their synchronizers
+and the core's current block number stay ungated too, so that block numbers
+keep counting through idle. A fine search started at a future block after a
+long idle time thus gets the right code phase. The gate enables come from
+ungated logic.
+
+With these gates, the flops clocked in idle fell from 1,548 to 427 on
+``core_clk``, from 344 to 56 on ``host_clk`` and from 123 to 59 on
+``fe_clk``. The largest part was the result FIFO storage, the formatter queue
+and the decoder payload (896 flops), with which the idle ratio was estimated
+at 17 to 21% (*Design review*, section Review of the implementation's
+changes, finding 9). The idle-power check measures the ratio from bench
+activity, and the README gives the result.
+
+Two enables come from host ports. The command FIFO push follows
+``cmd_valid`` and the load of the result FIFO's first-word register follows
+``res_ready``, each 9 ns after ``host_clk``, which leaves about 10 ns of the
+period for the setup of the gate's latch. Timing checks them as it checks
+every gate enable. The clock gates are the ``sdlclkp`` cells of the kit behind
+``clock_gate``, with the test enable on ``scan_en``, so every gated register
+shifts on ``scan_clk``.
 
 The power grid has met1 rails, vertical met4 straps and horizontal met5
 straps, and the met5 straps cross the met4 ring sides of each SRAM. Signals
@@ -647,27 +704,33 @@ takes the discarded blocks as an input, since they depend on timing. The
 self-checking top-level testbench is written from the specification by a
 different author than the RTL. It compares each result packet with the model
 word by word, and accepts either order only where *Interface* leaves the
-order free. Each run is selected by its plusargs:
+order free. It expects the last ``PEAKS`` of a search by a time derived from
+the last sweep, the last dump and the reporting time (section Peaks).
+Each run is selected by its plusargs:
 
 ========================  ==================================================================
 Run                       What it shows
 ========================  ==================================================================
 ``+test=workload``        Sustained coarse search at high rate, zero discards, issued count
                           and peaks equal to the model, with throughput and power activity
-``+test=fine_low``        Fine search at low rate, 16 unequal windows, Doppler and code rate,
-                          zero discards and zero waits
+``+test=fine_low``        Fine searches at low rate, zero discards and zero waits: 16 unequal
+                          windows with Doppler and code rate, 16 windows of 60 bins with a
+                          gap of 2, and ``START`` at the least lead with the longest seek
 ``+test=idle``            Idle for a known number of blocks with idle power activity, then
-                          ``STATUS`` and a fine search at a future block
+                          ``STATUS``, a fine search at a future block, and one-block intervals
+                          without a gap whose dumps queue (744 bins at high rate)
 ``+test=rate_switch``     Rate switches under traffic in both directions, PLL stopped after
                           ``rate_ack`` falls
 ``+test=core_reset``      ``rst_n`` alone at its minimum length in mid-traffic, first access
                           after release, then a search
 ``+test=host_reset``      ``host_rst_n`` alone at each word of a ``PEAKS`` packet and of a
-                          ``STATUS`` response, the search going on
+                          ``STATUS`` response, the search going on, and in the reporting
+                          state of 16 windows
 ``+test=both_resets``     Both resets from a random start and in each cycle of a command
                           word's crossing (seeds 1 and 2)
 ``+test=errors``          All error codes, commands in the wrong state, ``READ_BINS`` then
-                          ``START`` under back-pressure
+                          ``START`` under back-pressure, ``ABORT`` in the reporting state,
+                          ``ABORT`` and ``START`` swept across a block hand-off
 ``+test=saturation``      Noncoherent saturation, SRAMs started from random contents
 ``+test=coarse_low``      Coarse search at low rate with discards, START lead rules
 ``+test=code_doppler``    Code-rate words that move coarse and fine windows across the end
@@ -686,9 +749,9 @@ Scan flush                              A pattern through all 16 chains, with ``
                                         ``pll_clk`` toggling during shift
 Four-state reset                        No control output is unknown after reset, in the
                                         four-state simulator
-Rate-switch settling and pulse width    Rate switches under traffic, settling within 4 outgoing
-                                        plus 4 incoming cycles and no ``core_clk`` pulse
-                                        below 6.11 ns
+Rate-switch settling and pulse width    Rate switches under traffic from random resets, settling
+                                        within 4 outgoing plus 4 incoming cycles and no
+                                        ``core_clk`` pulse below 6.11 ns
 Skew and insertion                      Core tree insertion at most 3.5 ns from the switch inputs,
                                         skew at most 0.6 ns, in both rate modes
 Idle power                              Idle standard-cell power at most 15% of the workload's, from
