@@ -623,8 +623,14 @@ def both_resets(seed):
     return run
 
 
+# START after ABORT: waits after the start of a block, in ns
+RESTART_STEPS = 30
+RESTART_FIRST_NS = 3648
+RESTART_STEP_NS = 4
+
+
 def errors():
-    run = Run("errors", "high", watchdog_us=900)
+    run = Run("errors", "high", watchdog_us=5000)
     run.at(1, 0.1)
     run.status()
 
@@ -778,6 +784,35 @@ def errors():
     run.status()
     run.read_bins(0, 256)
     run.drain()
+
+    # ABORT and START back to back, the START landing anywhere in about ten
+    # core cycles around the hand-off of the aborted search's third block. A
+    # block offered in the START's own cycle must be judged against the new
+    # search's numbers, so it is dropped as before the start block.
+    run.script.note("errors: ABORT and START back to back across a block hand-off")
+    config = Config(coherent_blocks=4, noncoherent_count=2, mode=1, dump_gap_blocks=0,
+                    dump_shift=2)
+    run.configure(config, {index: Window() for index in range(1, 16)})
+    for step in range(RESTART_STEPS):
+        wait_ns = RESTART_FIRST_NS + RESTART_STEP_NS * step
+        run.script.note(f"errors: ABORT {wait_ns} ns into the third block")
+        run.at(run.block + 1, 0.1, deadline=True)
+        first = run.block + 6
+        second = first + 11
+        satellite = Satellite(20 + step % 8, code_phase_for(second, 200.0 + 61.0 * step),
+                              doppler_hz=-1900.0 + 130.0 * step, amplitude=1.2)
+        source = SignalSource([satellite], noise=1.0, seed=200 + step)
+        run.configure(config, {0: fine_window(satellite, second, 5 + step % 13, 24)})
+        run.start(first, source)
+        run.at(first + 2, 0.0)
+        run.wait_ns(wait_ns)
+        run.command(abort_words(run.next_tag()), wait=False)
+        run.start(second, source)
+        run.finish()
+        run.drain(run.search_end)
+        run.status()
+        run.read_bins(0, 24)
+        run.drain()
     return run
 
 
@@ -822,14 +857,17 @@ def saturation():
     return run
 
 
-def coarse_low_discards(plan, start, design, latency, overhead, free_latency, dump_extra):
+def coarse_low_discards(plan, start, design, latency, overhead, free_latency, dump_extra,
+                        held=False):
     """Interval blocks that a plausible low-rate implementation drops.
 
     Block b fills from cycle 128 b to 128 (b + 1). The front needs a free
     buffer at the start of the block (design "start") or at its end (design
     "end"), the core takes a complete block latency cycles after it is
     complete and frees its buffer free_latency cycles later, and a coarse
-    sweep takes 256 + overhead cycles.
+    sweep takes 256 + overhead cycles. With held, a block of the search that
+    arrives during a sweep keeps its buffer until the sweep ends, even when
+    it is then dropped.
     """
     cycles = 128
     config = plan.config
@@ -838,6 +876,7 @@ def coarse_low_discards(plan, start, design, latency, overhead, free_latency, du
                         for interval in range(config.noncoherent_count)}
     buffer_free = [0, 0]
     core_free = 0
+    sweep_end = 0
     dump_end = 0
     discards = set()
     for block in range(start - 2, plan.last_block(start) + 1):
@@ -852,15 +891,53 @@ def coarse_low_discards(plan, start, design, latency, overhead, free_latency, du
         if block not in members or ready < dump_end:
             if block in members:
                 discards.add(block)
-            buffer_free[buffer] = ready + free_latency
+            decided = max(ready, sweep_end) if held and block >= start else ready
+            buffer_free[buffer] = decided + free_latency
             continue
         take = max(ready, core_free)
         buffer_free[buffer] = take + free_latency
         core_free = take + 256 + overhead
+        sweep_end = core_free
         if block in last_of_interval:
             dump_end = core_free + 512 + dump_extra
             core_free = dump_end
     return frozenset(discards)
+
+
+def expect_any_discards(run, plan, start):
+    """Expects the running coarse search's PEAKS under every discard set that
+    a plausible implementation gives, and ends the search; returns the sets."""
+    outcomes = {}
+    for design, latency, overhead, free_latency, dump_extra, held in itertools.product(
+            ("start", "end"), (2, 4, 7, 10), range(0, 64, 3), (1, 3, 5), (0, 60), (False, True)):
+        discards = coarse_low_discards(plan, start, design, latency, overhead, free_latency,
+                                       dump_extra, held)
+        outcomes.setdefault(discards, []).append((design, latency, overhead))
+    alternatives = []
+    blocks = run.script.block_data()
+    tag = run.model.search[2]
+    for discards in sorted(outcomes, key=lambda item: (len(item), sorted(item))):
+        if not discards:
+            continue
+        result = run_search(plan, start, blocks, discards, tag=tag)
+        words = [word for packet in result.packets for word in packet]
+        alternatives.append((result.discarded, result.correlated, words))
+        run.script.note(f"{run.name}: discard set {len(alternatives) - 1} is blocks "
+                        + " ".join(f"S+{block - start}" for block in sorted(discards)))
+
+    result = run.model.search_result(blocks, sorted(outcomes)[0])
+    run.script.expect(Expected(result.packets[0], [MASK32, 0, 0]), search=True, capture=True)
+    run.model.complete(result)
+    run.model.counters_known = False
+    run.model.known[:] = False
+    run.drain(run.search_end)
+    run.status(overrun_known=False)
+    run.drain()
+    config = plan.config
+    run.script.expect_counters(1, len(plan.all_interval_blocks(start)),
+                               config.noncoherent_count, plan.used_bins)
+    run.script.match_alternatives(alternatives)
+    return [discards for discards in outcomes if discards]
 
 
 def coarse_low():
@@ -878,35 +955,28 @@ def coarse_low():
     plan = run.start(start, source)
 
     # Every discard set that a plausible implementation gives, with its PEAKS
-    outcomes = {}
-    for design, latency, overhead, free_latency, dump_extra in itertools.product(
-            ("start", "end"), (2, 4, 7, 10), range(0, 64, 3), (1, 3, 5), (0, 60)):
-        discards = coarse_low_discards(plan, start, design, latency, overhead, free_latency,
-                                       dump_extra)
-        outcomes.setdefault(discards, []).append((design, latency, overhead))
-    alternatives = []
-    blocks = run.script.block_data()
-    tag = run.model.search[2]
-    for discards in sorted(outcomes, key=lambda item: (len(item), sorted(item))):
-        if not discards:
-            continue
-        result = run_search(plan, start, blocks, discards, tag=tag)
-        words = [word for packet in result.packets for word in packet]
-        alternatives.append((result.discarded, result.correlated, words))
-        run.script.note(f"coarse_low: discard set {len(alternatives) - 1} is blocks "
-                        + " ".join(f"S+{block - start}" for block in sorted(discards)))
+    expect_any_discards(run, plan, start)
 
-    result = run.model.search_result(blocks, sorted(outcomes)[0])
-    run.script.expect(Expected(result.packets[0], [MASK32, 0, 0]), search=True, capture=True)
-    run.model.complete(result)
-    run.model.counters_known = False
-    run.model.known[:] = False
-    run.drain(run.search_end)
-    run.status(overrun_known=False)
-    run.drain()
-    run.script.expect_counters(1, len(plan.all_interval_blocks(start)),
-                               config.noncoherent_count, plan.used_bins)
-    run.script.match_alternatives(alternatives)
+    # No gap: the blocks that arrive during a sweep or a dump are discarded,
+    # and an interval that loses all of its blocks goes without a dump. The
+    # final interval is one of them, so the search reports after the dump of
+    # an earlier one.
+    run.script.note("coarse_low: no dump gap, whole intervals discarded")
+    start = run.block + 8
+    satellite = Satellite(23, code_phase_for(start, 604.6), doppler_hz=1500.0, amplitude=0.9)
+    source = SignalSource([satellite], noise=1.0, seed=102)
+    config = Config(coherent_blocks=2, noncoherent_count=8, mode=0, dump_gap_blocks=0,
+                    dump_shift=3)
+    run.configure(config, {0: Window(23, 0, doppler_word(1500.0), 0, 0)})
+    run.at(run.block + 1, 0.3, deadline=True)
+    plan = run.start(start, source)
+    outcomes = expect_any_discards(run, plan, start)
+    final = set(plan.interval_blocks(start, config.noncoherent_count - 1))
+    skipped = [[interval for interval in range(config.noncoherent_count)
+                if set(plan.interval_blocks(start, interval)) <= discards]
+               for discards in outcomes]
+    assert all(final <= discards for discards in outcomes)
+    assert all(len(intervals) >= 4 for intervals in skipped), skipped
     return run
 
 
