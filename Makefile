@@ -1,4 +1,4 @@
-# gps_correlator: synthesis, floorplan and placement
+# gps_correlator: synthesis, floorplan, placement, clock tree, routing and GDS
 #
 # Each stage runs again only when the content of its inputs changes: a stamp
 # named by a hash of those inputs, and of the stage before, marks it done.
@@ -43,16 +43,23 @@ INIT_HASH := $(call hash,flow/config.mk flow/scan_swap.tcl,$(SYNTH_HASH))
 MACRO_HASH := $(call hash,,$(INIT_HASH))
 TAP_HASH := $(call hash,flow/tapcell.tcl,$(MACRO_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl flow/check_supplies.tcl,$(TAP_HASH))
-PINS_HASH := $(call hash,,$(PDN_HASH))
+PINS_HASH := $(call hash,flow/scan_stitch.tcl,$(PDN_HASH))
 GLOBAL_HASH := $(call hash,,$(PINS_HASH))
 RESIZE_HASH := $(call hash,,$(GLOBAL_HASH))
-DETAIL_HASH := $(call hash,,$(RESIZE_HASH))
+DETAIL_HASH := $(call hash,flow/tie_padding.tcl,$(RESIZE_HASH))
 REPAIR_HASH := $(call hash,flow/check_place.tcl,$(DETAIL_HASH))
 EXPORT_HASH := $(call hash,flow/export_place.tcl flow/report_timing.tcl $(MODE_SDCS) $(SDC_SOURCES),$(REPAIR_HASH))
 PICTURE_HASH := $(call hash,flow/picture.tcl,$(EXPORT_HASH))
+CTS_HASH := $(call hash,flow/tie_padding.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_clock_balance.tcl flow/shift_hold_repair.tcl constraints/scan_shift.sdc,$(REPAIR_HASH))
+CTS_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(CTS_HASH))
+GRT_HASH := $(call hash,flow/global_route.tcl flow/antennas.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call hash,,$(GRT_HASH))
+ROUTE_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(ROUTE_HASH))
+FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl,$(ROUTE_HASH))
+FINAL_REPORT_HASH := $(call hash,flow/report_stage.tcl flow/picture.tcl $(MODE_SDCS) $(SDC_SOURCES),$(FINAL_HASH))
 
-.PHONY: all synth floorplan place picture check-floorplan clean
-all: place
+.PHONY: all synth floorplan place picture check-floorplan check-chains cts route final check-clocks signoff clean
+all: final
 
 # Run-time copies of the SRAM views, made by the edits above
 $(STAMPS)/views.$(VIEWS_HASH):
@@ -164,8 +171,117 @@ check-floorplan: $(STAMPS)/export.$(EXPORT_HASH)
 	  --lef $(CELL_LEF) $(SRAM_LEFS) --netlist $(SYNTH_DIR)/gps_correlator.v \
 	  --config flow/config.mk
 
+# Scan chains of the placed design, each from its scan input to its scan
+# output
+check-chains: $(STAMPS)/export.$(EXPORT_HASH)
+	CHAIN_DB=$(PLACE_DIR)/gps_correlator.odb CHAIN_COUNT=16 \
+	  $(call run_router,flow/check_chains.tcl,$(PLACE_DIR)/chains.txt) || { cat $(PLACE_DIR)/chains.txt; exit 1; }
+	tail -n 1 $(PLACE_DIR)/chains.txt
+
+# Back end: clock tree, routing and the final layout
+
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+FAST_CELL_LIB = $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+FAST_SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_fast.lib)
+
+# Timing of one stage's database in every mode, setup at the slow corner
+# and hold at the fast one: $(1) database, $(2) parasitics (placement,
+# global_routing or a SPEF file), $(3) output folder
+define report_stage
+	for sdc in $(or $(MODE_SDCS),$(FLOW_SDC)); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIB) $(SRAM_LIBS)"; else libs="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)"; fi; \
+	    MODE_SDC=$$sdc STAGE_DB=$(1) STAGE_PARASITICS=$(2) TIMING_LIBS="$$libs" \
+	    TIMING_REPORT=$(3)/timing_$${mode}_$$corner.txt CLOCK_REPORT=$(3)/clocks_$${mode}_$$corner.txt \
+	      $(call run_router,flow/report_stage.tcl,$(3)/timing_$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+endef
+
+# Clock tree from the switch and root gates at the core centre, then
+# timing repair at both corners on the constraints read again
+cts: $(STAMPS)/cts_report.$(CTS_REPORT_HASH)
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
+	$(call flow_steps,4_1_cts 4_cts)
+	STAGE_DB=$(RESULTS)/4_cts.odb SHIFT_SDC=constraints/scan_shift.sdc HOLD_SLACK_MARGIN=0.1 \
+	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)" \
+	  $(call run_router,flow/shift_hold_repair.tcl,$(FLOW_LOGS)/4_2_shift_hold.log)
+	rm -f $(STAMPS)/cts.*
+	touch $@
+
+$(STAMPS)/cts_report.$(CTS_REPORT_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(call report_stage,$(RESULTS)/4_cts.odb,placement,$(CTS_DIR))
+	rm -f $(STAMPS)/cts_report.*
+	touch $@
+
+# Global routing with antenna repair, which is judged before any detailed
+# routing, then detailed routing on met1 to met4 and filler cells
+route: $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) $(STAMPS)/cts_report.$(CTS_REPORT_HASH)
+	$(call flow_steps,5_1_grt)
+	rm -f $(STAMPS)/grt.*
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	$(call flow_steps,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	rm -f $(STAMPS)/route.*
+	touch $@
+
+$(STAMPS)/route_report.$(ROUTE_REPORT_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	cp $(FLOW_DIR)/reports/sky130hd/gps_correlator/base/congestion.rpt $(ROUTE_DIR)/ 2>/dev/null || true
+	$(call report_stage,$(RESULTS)/5_1_grt.odb,global_routing,$(ROUTE_DIR))
+	rm -f $(STAMPS)/route_report.*
+	touch $@
+
+# Final database, extraction and GDS. The merged GDS has pin shapes on the
+# pin datatype only, and gets a copy of them on the drawing datatype.
+final: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH) $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
+	$(call flow_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds)
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gps_correlator.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/gps_correlator.v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/gps_correlator.spef
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL_DIR)/gps_correlator.gds
+	CHAIN_DB=$(RESULTS)/6_final.odb CHAIN_COUNT=16 \
+	  $(call run_router,flow/check_chains.tcl,$(FINAL_DIR)/chains.txt)
+	rm -f $(STAMPS)/final.*
+	touch $@
+
+$(STAMPS)/final_report.$(FINAL_REPORT_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(FINAL_DIR)/timing_* $(FINAL_DIR)/clocks_*
+	$(call report_stage,$(RESULTS)/6_final.odb,$(abspath $(FINAL_DIR)/gps_correlator.spef),$(FINAL_DIR))
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" PICTURE_DEF=$(FINAL_DIR)/gps_correlator.def \
+	PICTURE=$(FINAL_DIR)/gps_correlator.png PICTURE_RESOLUTION=2 \
+	  $(call run_viewer,flow/picture.tcl,$(FINAL_DIR)/picture.log)
+	rm -f $(STAMPS)/final_report.*
+	touch $@
+
+# Skew and insertion delay of the final trees against the specification
+check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+	python3 flow/check_clocks.py $(FINAL_DIR)
+
+# The whole sign-off on the final layout. It takes most of an hour, so it
+# writes only to its log and report, and a lock keeps to one run at a time.
+# SIGNOFF_ARGS=--record renews the figures in runs/ after a change that
+# moves them.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+	$(MAKE) --no-print-directory own-checks check-clocks check-chains
+	mkdir -p $(SIGNOFF_OUT)
+	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
+	  > $(SIGNOFF_OUT)/whole.log 2>&1; \
+	  status=$$?; tail -n 5 $(SIGNOFF_OUT)/whole.log; exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQUIVALENCE_DIR)
 
 # Verification: model, test cases, bench and sign-off's function checks
 
@@ -196,3 +312,6 @@ ci: model-test cases-check function place check-floorplan early equivalence
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
+
+# The project's own checks, on the final layout
+include scripts/own_checks.mk

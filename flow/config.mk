@@ -48,11 +48,27 @@ export MIN_CLK_ROUTING_LAYER = met3
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
-# Placement
+# Placement. The chains are stitched by location after the first global
+# placement, before the pins and the timing-driven placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_FILES)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_FILES)/check_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_FILES)/tie_padding.tcl
+
+# Clock tree. Timing repair waits until the constraints are read again on
+# the built tree, so the hook needs the flow's SDC under a name of its own.
+export PRE_CTS_TCL = $(FLOW_FILES)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_FILES)/clock_tree_repair.tcl
+export LAYOUT_SDC = $(FLOW_BUILD)/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_FILES)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_FILES)/antennas.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -72,9 +72,13 @@ proc remove_unloaded_drivers {net} {
 
 # Scan flops in one order: falling-edge flops first, so that no rising-edge
 # flop feeds a falling-edge one and shares a shift cycle with it, then by
-# clock tree, and in each group a serpentine over rows of flops
+# clock tree, and in each group a serpentine over rows of flops. The rising
+# flops start on the tree where the falling ones end, so that every change
+# of tree goes through a lockup latch, which the mission modes bound as a
+# crossing.
 set flops {}
 set tree_order {}
+set falling_trees {}
 foreach inst [$block getInsts] {
   if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
     continue
@@ -87,14 +91,23 @@ foreach inst [$block getInsts] {
   if {$tree ni $tree_order} {
     lappend tree_order $tree
   }
+  if {$falling && $tree ni $falling_trees} {
+    lappend falling_trees $tree
+  }
   set location [$inst getLocation]
   lappend flops [list $inst $tree $falling [lindex $location 0] [lindex $location 1]]
 }
 
 set band [expr {50.0 * [$block getDbUnitsPerMicron]}]
+set falling_trees [lsort $falling_trees]
+set rising_trees [lsort $tree_order]
+if {[llength $falling_trees] > 0} {
+  set last [lindex $falling_trees end]
+  set rising_trees [linsert [lsearch -all -inline -not -exact $rising_trees $last] 0 $last]
+}
 set ordered {}
-foreach falling {1 0} {
-  foreach tree [lsort $tree_order] {
+foreach falling {1 0} trees [list $falling_trees $rising_trees] {
+  foreach tree $trees {
     set group {}
     foreach flop $flops {
       if {[lindex $flop 1] eq $tree && [lindex $flop 2] == $falling} {
@@ -119,9 +132,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered $first $last]
 
   # A chain never ends on a synchronizer's first stage, whose output the
-  # tester would then sample straight from another clock domain
+  # tester would then sample straight from another clock domain. The
+  # database escapes the brackets of bus indices.
   set end [lindex $members end]
-  if {[regexp {\.stages\[0\]} [[lindex $end 0] getName]]} {
+  if {[regexp {\.stages\\?\[0\\?\]} [[lindex $end 0] getName]]} {
     set members [linsert [lrange $members 0 end-1] end-1 $end]
   }
 
@@ -135,14 +149,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # Lockup latch where the chain changes clock tree between flops of one
     # edge, clocked by the launching flop and open in the half cycle after
     # its edge. A falling edge feeding a rising one already has half a cycle.
+    # The latch follows the launcher's own clock pin, which sits behind an
+    # inverter on a falling-edge flop that has no CLK_N.
     if {$previous ne "" && [lindex $previous 1] ne $tree && [lindex $previous 2] == $falling} {
       set launcher [lindex $previous 0]
-      set launch_falling [lindex $previous 2]
-      set clock_pin [$launcher findITerm [expr {$launch_falling ? "CLK_N" : "CLK"}]]
-      set latch_master [$db findMaster [expr {$launch_falling ? "sky130_fd_sc_hd__dlxtp_1" : "sky130_fd_sc_hd__dlxtn_1"}]]
+      set clock_pin [$launcher findITerm CLK_N]
+      set pin_falling [expr {$clock_pin ne "NULL"}]
+      if {!$pin_falling} {
+        set clock_pin [$launcher findITerm CLK]
+      }
+      set latch_master [$db findMaster [expr {$pin_falling ? "sky130_fd_sc_hd__dlxtp_1" : "sky130_fd_sc_hd__dlxtn_1"}]]
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $source
-      [$latch findITerm [expr {$launch_falling ? "GATE" : "GATE_N"}]] connect [$clock_pin getNet]
+      [$latch findITerm [expr {$pin_falling ? "GATE" : "GATE_N"}]] connect [$clock_pin getNet]
       set source [output_net $block $latch Q]
       $latch setLocation {*}[$launcher getLocation]
       $latch setPlacementStatus PLACED

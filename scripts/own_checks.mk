@@ -3,15 +3,15 @@
 include tools/sim.mk
 
 CHECKS_DIR ?= $(BUILD)/checks
-RATE_NETLIST ?=
+RATE_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 RATE_SDF ?=
 RATE_SWITCHES ?= 200
 RATE_SEEDS ?= 1 2 3
-RESET_NETLIST ?=
-SCAN_NETLIST ?= $(PLACE_DIR)/gps_correlator.v
-POWER_NETLIST ?= $(PLACE_DIR)/gps_correlator.v
-POWER_DEF ?= $(PLACE_DIR)/gps_correlator.def
-POWER_SPEF ?=
+RESET_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
+SCAN_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
+POWER_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
+POWER_DEF ?= $(FINAL_DIR)/gps_correlator.def
+POWER_SPEF ?= $(FINAL_DIR)/gps_correlator.spef
 POWER_LIB ?= $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: rate-switch reset-x scan-flush idle-power own-checks

@@ -1,0 +1,3 @@
+# Clock tree preparation
+
+source [file join [file dirname [info script]] tie_padding.tcl]
