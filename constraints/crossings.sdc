@@ -67,3 +67,17 @@ set_false_path -hold -from [get_clocks host_clk] -to $command_words
 set result_words [get_pins {u_host_link.u_result_fifo.read_data*/D}]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to $result_words
 set_false_path -hold -from [get_clocks core_clk] -to $result_words
+
+# Scan chains
+
+# A chain passes from one clock tree to another only through a lockup
+# latch, whose output reaches nothing but the next flop's scan data pin.
+# With scan_en low that pin is deselected, yet the timer still checks it
+# against the mission clocks on both sides, so the hop is bounded like a
+# crossing here and timed on scan_clk in shift. The latches appear once the
+# chains are stitched, after the first global placement.
+set scan_lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $scan_lockups] > 0} {
+  set_max_delay $crossing_delay -ignore_clock_latency -through $scan_lockups
+  set_false_path -hold -through $scan_lockups
+}

@@ -23,3 +23,10 @@ source /opt/signoff/sdc.tcl
 source [file join $here front_end.sdc]
 source [file join $here host_interface.sdc]
 source [file join $here crossings.sdc]
+
+# The scan outputs carry the last flop of each chain, which the tester
+# reads only in shift. In operation they still toggle, so they keep the
+# crossing bound of one high-rate period and no hold check.
+set scan_outputs [get_ports {scan_out[*]}]
+set_max_delay $crossing_delay -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
