@@ -1,10 +1,14 @@
 include = "signoff/gps_correlator.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make signoff passes as -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/gps_correlator.v"
-def = "build/flow/results/sky130hd/gps_correlator/base/6_final.def"
-gds = "build/flow/results/sky130hd/gps_correlator/base/6_final.gds"
+synth = "$build/synth/gps_correlator.v"
+def = "$build/final/gps_correlator.def"
+gds = "$build/final/gps_correlator.gds"
 
 # Modes, the main one first
 
@@ -22,12 +26,17 @@ sdc = ["constraints/scan_shift.sdc"]
 
 # SRAMs, simulated by the project's own models
 
+# The layout is made with run-time copies of the SRAM LEFs that give their
+# inputs an antenna gate area, so that the antenna check sees those pins
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
@@ -41,6 +50,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; each holds the bit for the half cycle after the launching edge, so the later tree's flop still takes it on its own edge"
 
 # Crossings, by interface
 
