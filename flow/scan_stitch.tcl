@@ -122,22 +122,73 @@ foreach falling {1 0} trees [list $falling_trees $rising_trees] {
   }
 }
 
-# Chains of equal length
+# A synchronizer's stages stay together and in order, so that every stage
+# but the last feeds only the next one, on its scan path too. The database
+# escapes the brackets of bus indices.
+proc sync_stage {name} {
+  if {[regexp {^(.*\.stages)\\?\[([0-9]+)\\?\]} $name -> prefix index]} {
+    return [list $prefix $index]
+  }
+  return {}
+}
+
+array set stage_flops {}
+foreach flop $ordered {
+  set stage [sync_stage [[lindex $flop 0] getName]]
+  if {$stage ne ""} {
+    set stage_flops([lindex $stage 0],[lindex $stage 1]) $flop
+  }
+}
+set regrouped {}
+array set emitted {}
+foreach flop $ordered {
+  set stage [sync_stage [[lindex $flop 0] getName]]
+  if {$stage eq ""} {
+    lappend regrouped $flop
+    continue
+  }
+  set prefix [lindex $stage 0]
+  if {[info exists emitted($prefix)]} {
+    continue
+  }
+  set emitted($prefix) 1
+  for {set index 0} {[info exists stage_flops($prefix,$index)]} {incr index} {
+    lappend regrouped $stage_flops($prefix,$index)
+  }
+}
+set ordered $regrouped
+
+# True where a flop is a synchronizer stage that another stage follows
+proc stage_has_successor {flop} {
+  upvar #0 stage_flops stage_flops
+  set stage [sync_stage [[lindex $flop 0] getName]]
+  if {$stage eq ""} {
+    return 0
+  }
+  return [info exists stage_flops([lindex $stage 0],[expr {[lindex $stage 1] + 1}])]
+}
+
+# Chains of nearly equal length, never cut inside a synchronizer
 set total [llength $ordered]
+set bounds {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  if {$last < $first} {
+    set last $first
+  }
+  while {$last < $total - 1 && [stage_has_successor [lindex $ordered $last]]} {
+    incr last
+  }
+  lappend bounds [list $first $last]
+  set first [expr {$last + 1}]
+}
+
 set lockups 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  lassign [lindex $bounds $chain] first last
   set members [lrange $ordered $first $last]
-
-  # A chain never ends on a synchronizer's first stage, whose output the
-  # tester would then sample straight from another clock domain. The
-  # database escapes the brackets of bus indices.
-  set end [lindex $members end]
-  if {[regexp {\.stages\\?\[0\\?\]} [[lindex $end 0] getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 $end]
-  }
 
   set source [input_net $block "scan_in\[$chain\]"]
   set previous {}
