@@ -266,19 +266,22 @@ $(STAMPS)/final_report.$(FINAL_REPORT_HASH): $(STAMPS)/final.$(FINAL_HASH)
 check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	python3 flow/check_clocks.py $(FINAL_DIR)
 
-# The whole sign-off on the final layout. It takes most of an hour, so it
-# writes only to its log and report, and a lock keeps to one run at a time.
-# SIGNOFF_ARGS=--record renews the figures in runs/ after a change that
-# moves them.
+# The own checks and the whole sign-off on the final layout. Every one runs
+# even when an earlier one fails, and the target fails if any did. The
+# sign-off takes most of an hour, so it writes only to its log and report,
+# and a lock keeps to one run at a time. SIGNOFF_ARGS=--record renews the
+# figures in runs/ after a change that moves them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
-	$(MAKE) --no-print-directory own-checks check-clocks check-chains
-	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks check-clocks check-chains || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
 	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
-	  > $(SIGNOFF_OUT)/whole.log 2>&1; \
-	  status=$$?; tail -n 5 $(SIGNOFF_OUT)/whole.log; exit $$status
+	  > $(SIGNOFF_OUT)/whole.log 2>&1 || status=1; \
+	tail -n 5 $(SIGNOFF_OUT)/whole.log; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQUIVALENCE_DIR)
