@@ -35,3 +35,25 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - not routed
      - not routed
      - 506,920
+   * - `route_01 <route_01.rst>`_
+     - 0dbd47b
+     - whole sign-off (trial)
+     - +0.60
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 619,898
+   * - `signoff_01 <signoff_01.rst>`_
+     - 32acb2c
+     - whole sign-off, SIGNOFF PASS
+     - +0.84 (low_rate +4.11, scan_shift +6.39)
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 622,331
+
+``signoff.csv`` holds the main figures of ``signoff_01``, written by the
+sign-off command's ``--record`` run; the command's record check compares
+later runs with it.
