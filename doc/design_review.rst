@@ -117,7 +117,7 @@ First review
        read ports cannot face the channel.
      - serious
      - No macro is turned. N0 is mirrored and N1 unturned at the row ends,
-       and the rows are 2,842 um of the 2,958 um core width.
+       and the rows are 2,842 um of the 3,005 um core width.
      - Floorplan check in CI, which rejects a turned SRAM. Sign-off power
        grid and macro checks.
    * - 12
@@ -129,8 +129,10 @@ First review
        root gates sit at the core centre, west banks are mirrored so that
        clock pins face the centre, and the tree below the root gates is
        budgeted at 1.8 ns.
-     - Skew and insertion script after the clock tree, in both rate modes
-       (not built yet).
+     - Skew and insertion check after the clock tree, in both rate modes
+       (``make check-clocks``). It still fails: the layout of record
+       measures 3.85 ns, since the tree below the bank gate takes about
+       2.4 ns.
 
 Second review
 -------------
