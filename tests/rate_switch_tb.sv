@@ -37,28 +37,7 @@ module rate_switch_tb;
   logic        res_valid;
   logic        res_ready = 1'b0;
 
-  gps_correlator dut (
-    .fe_clk(fe_clk),
-    .sample_data(sample_data),
-    .sample_valid(sample_valid),
-    .pll_clk(pll_clk),
-    .rst_n(rst_n),
-    .rate_sel(rate_sel),
-    .rate_ack(rate_ack),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_clk(scan_clk),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .host_clk(host_clk),
-    .host_rst_n(host_rst_n),
-    .cmd_data(cmd_data),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
-    .res_data(res_data),
-    .res_valid(res_valid),
-    .res_ready(res_ready)
-  );
+  gps_correlator dut (.*);
 
   // Core clock at the output of the clock switch, and a netlist's delays
   // when +sdf names them
