@@ -38,3 +38,29 @@ equivalence: place
 	  { status=$$?; tail -n 20 eqcheck.out; echo "equivalence: exit $$status"; exit 1; }
 	grep 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/eqcheck.out
 	! grep -q 'instances dropped' $(EQUIVALENCE_DIR)/eqcheck.out
+
+# Equivalence of the RTL with the RTL of an earlier commit (RTL_BASE), for a
+# change that must keep the function, such as the removal of registers that
+# nothing reads. The earlier RTL is the reference, and the candidate is the
+# gate netlist that synthesis makes of the RTL now.
+RTL_BASE ?= HEAD
+RTL_EQUIVALENCE_DIR ?= $(BUILD)/equivalence_rtl
+.PHONY: equivalence-rtl
+equivalence-rtl: $(STAMPS)/views.$(VIEWS_HASH)
+	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/in $(RTL_EQUIVALENCE_DIR)/base
+	git archive $(RTL_BASE) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/base
+	git rev-parse $(RTL_BASE) > $(RTL_EQUIVALENCE_DIR)/base.commit
+	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) \
+	  --findings $(RTL_EQUIVALENCE_DIR)/in/base.findings -o $(RTL_EQUIVALENCE_DIR)/in/base.v \
+	  $(addprefix $(RTL_EQUIVALENCE_DIR)/base/,$(RTL_FILES)) > $(RTL_EQUIVALENCE_DIR)/base.log 2>&1
+	mkdir -p $(RTL_EQUIVALENCE_DIR)/synth
+	$(call run_synthesis,$(RTL_EQUIVALENCE_DIR)/synth,)
+	cp $(RTL_EQUIVALENCE_DIR)/synth/gps_correlator.v $(RTL_EQUIVALENCE_DIR)/in/rtl.v
+	cp $(EQUIVALENCE_LIBS) $(RTL_EQUIVALENCE_DIR)/in/
+	sed -e 's|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|in/reference.v.boxes|in/base.v.boxes|' -e 's|in/reference.v,|in/base.v,|' \
+	  -e 's|in/gps_correlator.v,|in/rtl.v,|' tools/equivalence.yaml > $(RTL_EQUIVALENCE_DIR)/job.yaml
+	cd "$$(realpath $(RTL_EQUIVALENCE_DIR))" && \
+	  $(EQUIVALENCE_CHECKER) --config job.yaml > eqcheck.out 2>&1 || \
+	  { status=$$?; tail -n 20 eqcheck.out; echo "equivalence-rtl: exit $$status"; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(RTL_EQUIVALENCE_DIR)/eqcheck.out
