@@ -318,3 +318,9 @@ include tools/equivalence.mk
 
 # The project's own checks, on the final layout
 include scripts/own_checks.mk
+
+# Hand-off views and their read-back check
+-include flow/views.mk
+
+# Reports for the handover: power and clock insertion by pin
+-include scripts/handoff_reports.mk

@@ -15,6 +15,12 @@ SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 GRID = 0.005
 
+# The outline fixed at RTL freeze, which 46% starting utilization at 1.6:1
+# gave for 507,181 um2 of synthesized cells. Later netlists keep it; the
+# script only reports how far their utilization has moved.
+FROZEN_DIE = (0.0, 0.0, 3046.4, 1904.0)
+FROZEN_CORE = (20.24, 10.88, 3025.42, 1893.12)
+
 # Die edge to core edge, where the pins enter
 CORE_MARGIN = 10.0
 
@@ -358,6 +364,8 @@ def main():
     parser.add_argument("--make", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--resize", action="store_true",
+                        help="size the outline from the netlist in place of the frozen one")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -369,7 +377,10 @@ def main():
         pin_side(name)
     macro_area = (BANKS * sizes[COHERENT][0] * sizes[COHERENT][1]
                   + 2 * sizes[NONCOHERENT][0] * sizes[NONCOHERENT][1])
-    die, core = outline(cell_area, macro_area)
+    sized_die, _ = outline(cell_area, macro_area)
+    die, core = FROZEN_DIE, FROZEN_CORE
+    if args.resize:
+        die, core = outline(cell_area, macro_area)
     places = place_macros(memories, sizes, core)
     regions = pin_regions(places, die, core)
     blockages = channel_blockages(places)
@@ -383,6 +394,8 @@ def main():
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "utilization": round((cell_area + macro_area) / core_area, 4),
+        "outline": "sized" if args.resize else "frozen",
+        "sized_die": sized_die,
         "macro_spacing_um": MACRO_SPACING, "macro_halo_um": MACRO_KEEPOUT,
         "min_strip_um": MIN_STRIP,
         "macros": places, "pin_sides": PIN_SIDES, "pin_regions": regions,
@@ -398,7 +411,9 @@ def main():
     Path(args.record).write_text(json.dumps(record, indent=2) + "\n")
 
     print(f"cells {cell_count}, cell area {cell_area:.0f} um2, macros {macro_area:.0f} um2")
-    print(f"die  {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um  ({die[2] / die[3]:.3f}:1)")
+    print(f"die  {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um  ({die[2] / die[3]:.3f}:1), "
+          f"{record['outline']}; sized from this netlist it would be "
+          f"{sized_die[2]:.2f} x {sized_die[3]:.2f} um")
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um at "
           f"({core[0]}, {core[1]}), utilization {100 * record['utilization']:.1f}%")
     for place in places:
