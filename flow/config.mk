@@ -61,6 +61,8 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_FILES)/tie_padding.tcl
 # Clock tree. Timing repair waits until the constraints are read again on
 # the built tree, so the hook needs the flow's SDC under a name of its own.
 export PRE_CTS_TCL = $(FLOW_FILES)/clock_tree.tcl
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_FILES)/clock_tree_repair.tcl
 export LAYOUT_SDC = $(FLOW_BUILD)/flow.sdc

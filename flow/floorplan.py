@@ -63,6 +63,13 @@ CLOCK_ROOT_NAMES = ["u_clock_switch.*", "u_pll_clock_mux.*"]
 CLOCK_ROOT_GATES = ("u_correlator_core.*", "sky130_fd_sc_hd__sdlclkp_*")
 CLOCK_ROOT_SIZE = (60.0, 12 * ROW_HEIGHT)
 
+# Each bank's accumulator, or noncoherent bank wrapper, stays in a strip of
+# rows along its macro's channel edge, so that its registers sit at the
+# read port and the bank gate's far sinks form one cluster a bank
+BANK_STRIP = 30 * ROW_HEIGHT
+BANK_MEMBERS = {"C": "u_correlator_core.g_bank[{index}].u_bank_accumulator.",
+                "N": "u_correlator_core.g_sum_bank[{index}].u_sum_bank."}
+
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 
 
@@ -245,6 +252,23 @@ def channel_blockages(places):
     return blockages
 
 
+def bank_regions(places):
+    regions = []
+    for place in places:
+        x0 = place["x"]
+        x1 = place["x"] + place["width"]
+        if place["row"] == "north":
+            y1 = place["y"] - MACRO_KEEPOUT
+            y0 = y1 - BANK_STRIP
+        else:
+            y0 = place["y"] + place["height"] + MACRO_KEEPOUT
+            y1 = y0 + BANK_STRIP
+        prefix = BANK_MEMBERS[place["bank"][0]].format(index=place["bank"][1:])
+        regions.append({"bank": place["bank"], "prefix": prefix,
+                        "box": (grid(x0), grid(y0), grid(x1), grid(y1))})
+    return regions
+
+
 def clock_root_box(core):
     centre_x = (core[0] + core[2]) / 2
     centre_y = (core[1] + core[3]) / 2
@@ -254,7 +278,7 @@ def clock_root_box(core):
     return (grid(x0), grid(y0), grid(x0 + width), grid(y0 + height))
 
 
-def write_tcl(path, places, regions, blockages, clock_box):
+def write_tcl(path, places, regions, blockages, clock_box, banks):
     lines = ["# Floorplan of gps_correlator, written by the floorplan script", ""]
     lines += [
         "proc dbu_box {x0 y0 x1 y1} {",
@@ -313,6 +337,30 @@ def write_tcl(path, places, regions, blockages, clock_box):
         "  }",
         "}",
     ]
+    lines += [
+        "",
+        "# Bank strips: the cells of each bank's wrapper, the macro aside",
+        "proc bank_region {name prefix x0 y0 x1 y1} {",
+        "  set block [ord::get_db_block]",
+        "  set region [odb::dbRegion_create $block $name]",
+        "  $region setRegionType INCLUSIVE",
+        "  odb::dbBox_create $region {*}[dbu_box $x0 $y0 $x1 $y1]",
+        "  set group [odb::dbGroup_create $region $name]",
+        "  set count 0",
+        "  foreach inst [$block getInsts] {",
+        "    set plain [string map {\\\\ {}} [$inst getName]]",
+        "    if {[string equal -length [string length $prefix] $prefix $plain]",
+        "        && ![string match sky130_sram_* [[$inst getMaster] getName]]} {",
+        "      $group addInst $inst",
+        "      incr count",
+        "    }",
+        "  }",
+        "  puts \"Floorplan: $name holds $count cells\"",
+        "}",
+    ]
+    for bank in banks:
+        lines.append(f"bank_region bank_{bank['bank']} {{{bank['prefix']}}} "
+                     + " ".join(f"{value:.3f}" for value in bank["box"]))
     lines += ["", "# Pin sides"]
     for side, patterns in PIN_SIDES.items():
         begin, end = regions[side]
@@ -385,6 +433,7 @@ def main():
     regions = pin_regions(places, die, core)
     blockages = channel_blockages(places)
     clock_box = clock_root_box(core)
+    banks = bank_regions(places)
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     record = {
@@ -400,8 +449,9 @@ def main():
         "min_strip_um": MIN_STRIP,
         "macros": places, "pin_sides": PIN_SIDES, "pin_regions": regions,
         "clock_root": clock_box,
+        "bank_regions": banks,
     }
-    write_tcl(args.tcl, places, regions, blockages, clock_box)
+    write_tcl(args.tcl, places, regions, blockages, clock_box, banks)
     if args.def_file:
         write_def(args.def_file, die, places, regions, ports)
     Path(args.make).write_text(
