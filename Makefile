@@ -55,7 +55,8 @@ CTS_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES)
 GRT_HASH := $(call hash,flow/global_route.tcl flow/antennas.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call hash,,$(GRT_HASH))
 ROUTE_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(ROUTE_HASH))
-FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl,$(ROUTE_HASH))
+ECO_HASH := $(call hash,flow/eco.tcl flow/tie_padding.tcl $(SDC_SOURCES),$(ROUTE_HASH))
+FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl flow/extract_corner.tcl,$(ECO_HASH))
 FINAL_REPORT_HASH := $(call hash,flow/report_stage.tcl flow/picture.tcl $(MODE_SDCS) $(SDC_SOURCES),$(FINAL_HASH))
 
 .PHONY: all synth floorplan place picture check-floorplan check-chains cts route final check-clocks signoff clean
@@ -186,15 +187,26 @@ FINAL_DIR = $(BUILD)/final
 FAST_CELL_LIB = $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FAST_SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_fast.lib)
 
+# Extraction at the sign-off corners: the slow one takes the kit's maximum
+# RC rules, the fast one its minimum. These are the rules derived from the
+# Calibre decks, because the kit's other set gives half the capacitance on
+# this layout (289 against 569 pF over all nets at nominal).
+SIGNOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ss_100C_1v60_RULES = $(RC_RULES).max.calibre
+ff_n40C_1v95_RULES = $(RC_RULES).min.calibre
+
 # Timing of one stage's database in every mode, setup at the slow corner
 # and hold at the fast one: $(1) database, $(2) parasitics (placement,
-# global_routing or a SPEF file), $(3) output folder
+# global_routing or a SPEF file), $(3) output folder, $(4) the fast corner's
+# SPEF file where it has one of its own
 define report_stage
 	for sdc in $(or $(MODE_SDCS),$(FLOW_SDC)); do \
 	  mode=$$(basename $$sdc .sdc); \
 	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIB) $(SRAM_LIBS)"; else libs="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)"; fi; \
-	    MODE_SDC=$$sdc STAGE_DB=$(1) STAGE_PARASITICS=$(2) TIMING_LIBS="$$libs" \
+	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIB) $(SRAM_LIBS)"; parasitics=$(2); \
+	    else libs="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)"; parasitics=$(or $(4),$(2)); fi; \
+	    MODE_SDC=$$sdc STAGE_DB=$(1) STAGE_PARASITICS=$$parasitics TIMING_LIBS="$$libs" \
 	    TIMING_REPORT=$(3)/timing_$${mode}_$$corner.txt CLOCK_REPORT=$(3)/clocks_$${mode}_$$corner.txt \
 	      $(call run_router,flow/report_stage.tcl,$(3)/timing_$${mode}_$$corner.log) || exit 1; \
 	  done; \
@@ -227,8 +239,25 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) $(STAMPS)/cts_report.$(CTS_
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
-	$(call flow_steps,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	$(call flow_steps,5_2_route)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
 	rm -f $(STAMPS)/route.*
+	touch $@
+
+# Timing ECO on the routed design with extracted parasitics at both
+# corners, then filler cells. It reports what it changed, which may be
+# nothing.
+ECO_DIR = $(BUILD)/eco
+ECO_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	ECO_IN=$(RESULTS)/5_2_route_unrepaired.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REPORT=$(ECO_DIR)/eco.txt \
+	LAYOUT_SDC=$(abspath $(FLOW_DIR)/flow.sdc) DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_RULES=$(ss_100C_1v60_RULES) \
+	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)" \
+	  $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -n 20 $(ECO_DIR)/eco.log; exit 1; }
+	tail -n 1 $(ECO_DIR)/eco.txt
+	$(call flow_steps,5_3_fillcell 5_route 5_route.sdc)
+	rm -f $(STAMPS)/eco.*
 	touch $@
 
 $(STAMPS)/route_report.$(ROUTE_REPORT_HASH): $(STAMPS)/route.$(ROUTE_HASH)
@@ -241,7 +270,7 @@ $(STAMPS)/route_report.$(ROUTE_REPORT_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 # Final database, extraction and GDS. The merged GDS has pin shapes on the
 # pin datatype only, and gets a copy of them on the drawing datatype.
 final: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH) $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
 	$(call flow_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds)
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gps_correlator.def
@@ -250,12 +279,16 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH) $(STAMPS)/route_rep
 	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL_DIR)/gps_correlator.gds
 	CHAIN_DB=$(RESULTS)/6_final.odb CHAIN_COUNT=16 \
 	  $(call run_router,flow/check_chains.tcl,$(FINAL_DIR)/chains.txt)
+	$(foreach corner,$(SIGNOFF_CORNERS), \
+	  VIEWS_DB=$(RESULTS)/6_final.odb EXTRACT_CORNER=$(corner) EXTRACT_RULES=$($(corner)_RULES) \
+	  VIEWS_SPEF=$(abspath $(FINAL_DIR))/gps_correlator_$(corner).spef \
+	    $(call run_router,flow/extract_corner.tcl,$(FINAL_DIR)/extract_$(corner).log) || exit 1;)
 	rm -f $(STAMPS)/final.*
 	touch $@
 
 $(STAMPS)/final_report.$(FINAL_REPORT_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	rm -f $(FINAL_DIR)/timing_* $(FINAL_DIR)/clocks_*
-	$(call report_stage,$(RESULTS)/6_final.odb,$(abspath $(FINAL_DIR)/gps_correlator.spef),$(FINAL_DIR))
+	$(call report_stage,$(RESULTS)/6_final.odb,$(abspath $(FINAL_DIR)/gps_correlator_ss_100C_1v60.spef),$(FINAL_DIR),$(abspath $(FINAL_DIR)/gps_correlator_ff_n40C_1v95.spef))
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" PICTURE_DEF=$(FINAL_DIR)/gps_correlator.def \
 	PICTURE=$(FINAL_DIR)/gps_correlator.png PICTURE_RESOLUTION=2 \
 	  $(call run_viewer,flow/picture.tcl,$(FINAL_DIR)/picture.log)
@@ -275,7 +308,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks check-clocks check-chains || status=1; \
+	$(MAKE) --no-print-directory -k views own-checks check-clocks check-chains || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
@@ -320,7 +353,7 @@ include tools/equivalence.mk
 include scripts/own_checks.mk
 
 # Hand-off views and their read-back check
--include flow/views.mk
+include flow/views.mk
 
 # Reports for the handover: power and clock insertion by pin
--include scripts/handoff_reports.mk
+include scripts/handoff_reports.mk
