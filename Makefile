@@ -295,8 +295,19 @@ $(STAMPS)/final_report.$(FINAL_REPORT_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	rm -f $(STAMPS)/final_report.*
 	touch $@
 
-# Skew and insertion delay of the final trees against the specification
+# Skew and insertion delay of the final trees against the specification,
+# and the core clock's paths to its earliest and latest sinks and to the
+# SRAM clock pins, stage by stage, at the slow corner
+SRAM_CLOCK_PINS = $(foreach bank,0 1 2 3 4 5 6 7,u_correlator_core.g_bank[$(bank)].u_bank_accumulator.u_bank.u_sram/clk0) \
+  $(foreach bank,0 1,u_correlator_core.g_sum_bank[$(bank)].u_sum_bank.u_sram/clk0)
 check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+	for mode in high_rate:pll low_rate:fe; do \
+	  MODE_SDC=constraints/$${mode%%:*}.sdc CLOCK_START=u_clock_switch.u_$${mode##*:}_gate/C \
+	  STAGE_DB=$(RESULTS)/6_final.odb STAGE_PARASITICS=$(abspath $(FINAL_DIR)/gps_correlator_ss_100C_1v60.spef) \
+	  TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" CLOCK_SINKS="$(SRAM_CLOCK_PINS)" \
+	  CLOCK_PATHS=$(FINAL_DIR)/clock_paths_$${mode%%:*}.txt \
+	    $(call run_router,flow/clock_paths.tcl,$(FINAL_DIR)/clock_paths_$${mode%%:*}.log) || exit 1; \
+	done
 	python3 flow/check_clocks.py $(FINAL_DIR)
 
 # The own checks and the whole sign-off on the final layout. Every one runs
