@@ -8,7 +8,7 @@ set_case_analysis 0 [get_pins u_clock_switch.u_fe_gate/B]
 
 source [file join $here mission_clocks.sdc]
 
-create_generated_clock -name core_clk -combinational -source [get_ports pll_clk] -master_clock pll_clk [get_pins u_clock_switch.u_combine/X]
+create_generated_clock -name core_clk -combinational -source [get_ports pll_clk] -master_clock pll_clk [get_pins u_clock_switch.u_combine/Y]
 set_clock_uncertainty -setup 0.367 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
@@ -22,7 +22,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 # chains where they pass between the core and the other domains.
 set scan_clocks [get_clocks scan_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  create_generated_clock -name core_scan_clk -add -combinational -source [get_ports scan_clk] -master_clock scan_clk [get_pins u_clock_switch.u_combine/X]
+  create_generated_clock -name core_scan_clk -add -combinational -source [get_ports scan_clk] -master_clock scan_clk [get_pins u_clock_switch.u_combine/Y]
   set_clock_uncertainty -setup 1.200 [get_clocks core_scan_clk]
   set_clock_uncertainty -hold 0.050 [get_clocks core_scan_clk]
   set scan_clocks [get_clocks {scan_clk core_scan_clk}]

@@ -13,7 +13,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 source [file join $here mission_clocks.sdc]
 
 # Core clock behind the switch's output gate
-create_generated_clock -name core_clk -combinational -source [get_ports pll_clk] -master_clock pll_clk [get_pins u_clock_switch.u_combine/X]
+create_generated_clock -name core_clk -combinational -source [get_ports pll_clk] -master_clock pll_clk [get_pins u_clock_switch.u_combine/Y]
 set_clock_uncertainty -setup 0.367 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 

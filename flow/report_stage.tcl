@@ -75,7 +75,7 @@ foreach name [lsort [array names count]] {
 foreach gate {u_clock_switch.u_pll_gate u_clock_switch.u_fe_gate} {
   set input $gate/C
   set pin [get_pins $input]
-  if {[llength [get_property [get_pins $gate/X] clocks]] == 0 || ![info exists latest(core_clk)]} {
+  if {[llength [get_property [get_pins -of_objects [get_cells $gate] -filter "direction == output"] clocks]] == 0 || ![info exists latest(core_clk)]} {
     continue
   }
   set start [get_property $pin arrival_max_rise]
