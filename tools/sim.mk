@@ -25,5 +25,8 @@ simulate_netlist = $(SIMULATOR) --threads $(SIM_THREADS) -nospecify -DGATE_NETLI
 simulate_timed_netlist = $(SIMULATOR) --threads $(SIM_THREADS) -notimingchecks -DGATE_NETLIST \
 	$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SIM_SRAMS) $(1) $(2) --top $(3) $(SIM_SEED)
 
+# A macro for the bench, $(1) as NAME=VALUE
+sim_define = -D$(1)
+
 # OpenROAD script: $(1) script, $(2) log
 run_power = openroad -no_init -threads $(SIM_THREADS) -exit $(1) > $(2) 2>&1
