@@ -3,10 +3,6 @@
 include tools/sim.mk
 
 CHECKS_DIR ?= $(BUILD)/checks
-RATE_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
-RATE_SDF ?=
-RATE_SWITCHES ?= 200
-RATE_SEEDS ?= 1 2 3
 RESET_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 SCAN_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 POWER_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
@@ -14,17 +10,57 @@ POWER_DEF ?= $(FINAL_DIR)/gps_correlator.def
 POWER_SPEF ?= $(FINAL_DIR)/gps_correlator.spef
 POWER_LIB ?= $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: rate-switch reset-x scan-flush idle-power own-checks
-own-checks: rate-switch reset-x scan-flush idle-power
+.PHONY: rate-switch rate-switch-ss rate-switch-ff reset-x scan-flush idle-power own-checks
+own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x scan-flush idle-power
 
-# Rate switches under traffic, on the RTL, on RATE_NETLIST, or on
-# RATE_NETLIST with the delays of RATE_SDF (slow: take RATE_SWITCHES=20)
+# Rate switches under traffic, on the RTL or on RATE_NETLIST without delays.
+# RATE_SWITCH_OUTPUT names the output pin of the switch's combining gate,
+# where a netlist run measures core_clk: Y, or X on a layout made before the
+# output stage became two levels of NAND gates.
 RATE_BENCH = tests/rate_switch_tb.sv
+RATE_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
+RATE_SWITCH_OUTPUT ?= Y
+RATE_SWITCHES ?= 200
+RATE_SEEDS ?= 1 2 3
 
 rate-switch:
 	python3 scripts/rate_switch_check.py --work $(CHECKS_DIR)/rate_switch \
 	  --switches $(RATE_SWITCHES) --seeds $(RATE_SEEDS) --simulate \
-	  "$(if $(RATE_SDF),$(call simulate_timed_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) +sdf=$(RATE_SDF),$(if $(RATE_NETLIST),$(call simulate_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb),$(call simulate_rtl,$(RTL_FILES),$(RATE_BENCH),rate_switch_tb)))"
+	  "$(if $(RATE_NETLIST),$(call simulate_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)),$(call simulate_rtl,$(RTL_FILES),$(RATE_BENCH),rate_switch_tb))"
+
+# The same on RATE_NETLIST with the delays of the slow and the fast corner.
+# The SDF of a corner comes from the routed database, a SPEF and the
+# corner's Liberty, with the port drivers of the constraints, so the delays
+# of the first cell behind each pin hold the slew of that driver. The SRAMs
+# have typical views only, and the fast corner reads their renamed copies.
+RATE_DB ?= $(RESULTS)/6_final.odb
+RATE_SPEF_DIR ?= $(FINAL_DIR)
+RATE_VIEWS ?= $(VIEWS_DIR)
+RATE_TIMED_SWITCHES ?= 200
+RATE_TIMED_SEEDS ?= 1 2 3
+RATE_SDF_DIR = $(CHECKS_DIR)/sdf
+RATE_LIBS_ss_100C_1v60 = $(SLOW_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro).lib)
+RATE_LIBS_ff_n40C_1v95 = $(FAST_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro)_fast.lib)
+
+$(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/write_sdf.tcl constraints/electrical.sdc | $(STAMPS)/views.$(VIEWS_HASH)
+	mkdir -p $(RATE_SDF_DIR)
+	SDF_LIBS="$(RATE_LIBS_$*)" SDF_DB=$(RATE_DB) SDF_SPEF=$(RATE_SPEF_DIR)/gps_correlator_$*.spef SDF_SDC=constraints/electrical.sdc \
+	SDF_FILE=$@ SDF_REPORT=$(RATE_SDF_DIR)/$*_stages.txt \
+	  $(call run_router,flow/write_sdf.tcl,$(RATE_SDF_DIR)/$*.log) || { rm -f $@; exit 1; }
+
+# $(1): corner
+define rate_switch_timed
+	grep -h ' at u_clock_switch' $(RATE_SDF_DIR)/$(1)_stages.txt
+	python3 scripts/rate_switch_check.py --work $(CHECKS_DIR)/rate_switch_$(1) \
+	  --switches $(RATE_TIMED_SWITCHES) --seeds $(RATE_TIMED_SEEDS) --simulate \
+	  "$(call simulate_timed_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)) +sdf=$(RATE_SDF_DIR)/$(1).sdf"
+endef
+
+rate-switch-ss: $(RATE_SDF_DIR)/ss_100C_1v60.sdf
+	$(call rate_switch_timed,ss_100C_1v60)
+
+rate-switch-ff: $(RATE_SDF_DIR)/ff_n40C_1v95.sdf
+	$(call rate_switch_timed,ff_n40C_1v95)
 
 # No unknown control output after both resets at their minimum length, on
 # the RTL or on RESET_NETLIST

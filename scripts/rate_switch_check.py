@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 # A switch settles within 4 cycles of the outgoing clock plus 4 of the
@@ -26,8 +27,10 @@ DONE = re.compile(r"^RATE DONE errors=(\d+)", re.M)
 
 def run_seed(command, log_file):
     """One bench run: its switches, narrowest pulses, clock periods and failures."""
+    start = time.monotonic()
     with log_file.open("w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    seconds = time.monotonic() - start
     text = log_file.read_text()
     failures = re.findall(r"^RATE ERROR.*", text, re.M)
     if status != 0:
@@ -46,6 +49,7 @@ def run_seed(command, log_file):
         "pulses": {phase: ((float(high), float(high_at)), (float(low), float(low_at)))
                    for phase, _, high, high_at, low, low_at in pulses},
         "traffic": traffic.group(1) if traffic else "",
+        "seconds": seconds,
     }, failures
 
 
@@ -118,7 +122,7 @@ def main():
         low_stopped = sum(1 for rate, pll in result["starts"] if pll == "stopped")
         high = sum(1 for rate, _ in result["starts"] if rate == "high")
         print(f"seed {seed}: {len(result['starts'])} resets ({high} at high rate, {low_stopped} at low rate with "
-              f"pll_clk stopped), {result['edges']} core_clk edges, {result['traffic']}")
+              f"pll_clk stopped), {result['edges']} core_clk edges, {result['traffic']}, {result['seconds']:.0f} s")
 
     for failure in failures:
         print(f"fail: {failure}")

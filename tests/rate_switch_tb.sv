@@ -7,12 +7,17 @@ module rate_switch_tb;
   localparam real PLL_HALF_NS = 6.1095;
   localparam real FE_HALF_NS = 15.2735;
   localparam real HOST_HALF_NS = 9.6155;
-  localparam real SAMPLE_DELAY_NS = 8.0;
-  localparam real HOST_DRIVE_NS = 1.0;
 
-  // An edge of core_clk belongs to the source clock that rose last, which
-  // must be at most this long before it, to leave room for gate delays
-  // in a netlist run
+  // Inputs change inside the interfaces' windows at every corner: samples
+  // 2 to 12 ns after fe_clk at the pin, host inputs 0 to 9 ns after host_clk
+  // reaches the port registers, which is up to 1.8 ns after the pin at the
+  // slow corner
+  localparam real SAMPLE_DELAY_NS = 8.0;
+  localparam real HOST_DRIVE_NS = 5.0;
+
+  // A core_clk pulse belongs to the source clock whose high time it has,
+  // and that clock must have risen at most this long before the pulse, to
+  // leave room for gate delays in a netlist run
   localparam real SOURCE_WINDOW_NS = 2.0;
   localparam real SETTLE_TIMEOUT_NS = 5000.0;
 
@@ -39,11 +44,15 @@ module rate_switch_tb;
 
   gps_correlator dut (.*);
 
-  // Core clock at the output of the clock switch, and a netlist's delays
-  // when +sdf names them
+  // Core clock at the output of the clock switch, before its tree, and a
+  // netlist's delays when +sdf names them. SWITCH_OUTPUT names the output
+  // pin of the combining gate, so that an older netlist can be measured.
   wire core_clock;
 `ifdef GATE_NETLIST
-  assign core_clock = dut.\u_clock_switch.u_combine .X;
+`ifndef SWITCH_OUTPUT
+`define SWITCH_OUTPUT Y
+`endif
+  assign core_clock = dut.\u_clock_switch.u_combine .`SWITCH_OUTPUT;
 
   initial begin
     string sdf_file;
@@ -179,8 +188,9 @@ module rate_switch_tb;
     status_sent++;
   endtask
 
-  // Core clock: pulse widths, and the source of every rising edge, which
-  // is the clock that rose last before it
+  // Core clock: pulse widths, and the source of every pulse. With delays
+  // the clock that rose last before a core_clk edge can be the other one,
+  // so the source is told by the pulse's high time instead.
   localparam int NONE = 0;
   localparam int PLL = 1;
   localparam int FE = 2;
@@ -223,6 +233,10 @@ module rate_switch_tb;
     edges[FE]++;
   end
 
+  realtime pll_rise_before;
+  realtime fe_rise_before;
+  realtime high_time;
+
   always @(posedge core_clock) begin
     if (measuring) begin
       core_edges++;
@@ -230,28 +244,37 @@ module rate_switch_tb;
         min_low[phase] = $realtime - core_fall;
         min_low_at[phase] = $realtime;
       end
-      pulse_source = pll_rise > fe_rise ? PLL : FE;
-      if ($realtime - (pulse_source == PLL ? pll_rise : fe_rise) > SOURCE_WINDOW_NS) begin
-        fail("core_clk edge without a source clock edge");
-        pulse_source = NONE;
-      end
-      if (pending && pulse_source == incoming) begin
-        pending = 1'b0;
-        settled = $realtime;
-        -> settled_event;
-      end
     end
     core_rise = $realtime;
+    pll_rise_before = pll_rise;
+    fe_rise_before = fe_rise;
   end
 
   always @(negedge core_clock) begin
-    if (measuring && core_rise >= 0.0 && $realtime - core_rise < min_high[phase]) begin
-      min_high[phase] = $realtime - core_rise;
-      min_high_at[phase] = $realtime;
-    end
-    if (pending && pulse_source == outgoing) begin
-      outgoing_cycles = edges[outgoing] - outgoing_start;
-      incoming_start = edges[incoming];
+    if (measuring && core_rise >= 0.0) begin
+      high_time = $realtime - core_rise;
+      if (high_time < min_high[phase]) begin
+        min_high[phase] = high_time;
+        min_high_at[phase] = $realtime;
+      end
+
+      // Source of the pulse
+      pulse_source = (high_time < PLL_HALF_NS ? PLL_HALF_NS - high_time : high_time - PLL_HALF_NS) <
+                     (high_time < FE_HALF_NS ? FE_HALF_NS - high_time : high_time - FE_HALF_NS) ? PLL : FE;
+      if (core_rise - (pulse_source == PLL ? pll_rise_before : fe_rise_before) > SOURCE_WINDOW_NS) begin
+        fail("core_clk pulse without a source clock edge");
+        pulse_source = NONE;
+      end
+
+      // Switch in progress
+      if (pending && pulse_source == incoming) begin
+        pending = 1'b0;
+        settled = core_rise;
+        -> settled_event;
+      end else if (pending && pulse_source == outgoing) begin
+        outgoing_cycles = edges[outgoing] - outgoing_start;
+        incoming_start = edges[incoming];
+      end
     end
     core_fall = $realtime;
   end
