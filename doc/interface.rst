@@ -176,6 +176,28 @@ if its sum is strictly larger, so of equal sums the lower bin ranks higher. The
 first peak is the largest, the second the largest of the rest. A window of 4
 or more bins always has two peaks.
 
+The first ``PEAKS`` header of a search is offered on ``res_valid`` at most
+``sweep + dump + scan + 40`` core clock cycles plus 7 ``host_clk`` cycles
+after the last sample of the search's last block has been taken at the sample
+port. The three terms are:
+
+=========  =========================  ===============================================
+Term       Coarse time                Fine time
+=========  =========================  ===============================================
+``sweep``  256                        Largest sum of bin counts of one lane's windows
+``dump``   512                        Sum of the bin counts of all windows, over 4
+``scan``   512                        Bin count of the first window on, over 4
+=========  =========================  ===============================================
+
+A coarse search at high rate, for example, offers its ``PEAKS`` within
+1,320 core cycles and 7 host cycles, 16.26 us. Sixteen fine windows of 60 bins
+give 120 + 240 + 15 + 40 = 415 core cycles. The bound holds for a search in
+which no block is discarded. A coarse search at low rate can have two sweeps
+waiting in the buffers, which adds 512 cycles. The header comes one host cycle
+later for every cycle in which ``res_valid`` is high with an earlier word. If
+the rate changes during the wait, the cycles count at the low rate, and the
+settling time of the switch is added.
+
 Throughput counters
 -------------------
 

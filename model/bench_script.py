@@ -32,6 +32,7 @@ OP_CHECK_RATE_ACK = 0x13
 OP_EXPECT_COUNTERS = 0x14
 OP_WAIT_PEAKS = 0x15
 OP_END_PREFIX = 0x16
+OP_PEAKS_BOUND = 0x17
 OP_BEGIN = 0xA0
 
 FORMAT_VERSION = 1
@@ -54,6 +55,10 @@ EXPECT_PREFIX = 8
 
 CALL_RANDOM_TRAFFIC = 1
 CALL_RESET_SWEEP = 2
+
+SWEEP_STATUS = 0
+SWEEP_HANDOFF = 1
+SWEEP_RATE = 2
 
 FIGURES = {
     "sustained_start_ns": 0,
@@ -143,6 +148,11 @@ class Script:
         the event meant to cut the set came too late to test anything.
         """
         self._op(OP_END_PREFIX, 0, [total, 1 if require_short else 0])
+
+    def peaks_bound(self, tag, last_block, core_cycles, host_cycles):
+        """The first PEAKS header of the search with this tag is offered within
+        core_cycles and host_cycles of the last sample of last_block."""
+        self._op(OP_PEAKS_BOUND, 0, [tag, last_block, core_cycles, host_cycles])
 
     # Streams
 

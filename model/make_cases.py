@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, HOST_PERIOD_NS,
                           READY_HIGH, READY_LOW, READY_RANDOM, RESET_BOTH, RESET_CORE, RESET_HOST,
-                          VALID_ALWAYS, VALID_RANDOM, Script)
-from gps_model import (BIN_ADDRESSES, CODE_PHASES, MASK32, OP_ABORT, OP_START, OP_STATUS,
+                          SWEEP_HANDOFF, SWEEP_RATE, SWEEP_STATUS, VALID_ALWAYS, VALID_RANDOM,
+                          Script)
+from gps_model import (BIN_ADDRESSES, CODE_PHASES, LANES, MASK32, OP_ABORT, OP_START, OP_STATUS,
                        STATE_DUMPING, STATE_IDLE, STATE_REPORTING, Config, Correlator, Expected,
                        SearchPlan, Window, abort_words, config_words, header, read_bins_words,
                        run_search, start_words, status_words, window_words)
@@ -118,6 +119,7 @@ class Run:
         self.pending = self.model.search_result(self.script.block_data(), discards)
         for packet in self.pending.packets:
             self.script.expect(Expected(packet), search=True)
+        self.bound_peaks()
         return self.pending
 
     def expect_prefix(self):
@@ -126,7 +128,15 @@ class Run:
         self.pending = self.model.search_result(self.script.block_data())
         for packet in self.pending.packets:
             self.script.expect(Expected(packet), search=True, prefix=True)
+        self.bound_peaks()
         return self.pending
+
+    def bound_peaks(self):
+        """The running search's first PEAKS are held to their bound."""
+        tag = self.model.search[2]
+        last = self.plan.last_block(self.model.search[1])
+        self.script.peaks_bound(tag, last, peaks_bound_cycles(self.plan, self.rate),
+                                PEAKS_BOUND_HOST_CYCLES)
 
     def wait_first_peaks(self):
         """Waits for the first PEAKS of a prefix set, which puts the search in
@@ -170,6 +180,26 @@ def report_cycles(plan):
 
 def peaks_transfer_ns(plan):
     return 3 * len(plan.entries) * HOST_PERIOD_NS
+
+
+# Bound on the first PEAKS header after the last sample of a search (Interface,
+# section Peaks): the last sweep, dump and first window's scan, plus the fixed
+# pipeline and crossings
+PEAKS_BOUND_CORE_CYCLES = 40
+PEAKS_BOUND_HOST_CYCLES = 7
+
+
+def peaks_bound_cycles(plan, rate):
+    if plan.config.mode == 0:
+        cycles = 256 + BIN_ADDRESSES // 4 + BIN_ADDRESSES // 4
+        if rate == "low":
+            cycles += 2 * 256
+    else:
+        lane_bins = [0] * LANES
+        for index, window, _ in plan.entries:
+            lane_bins[index % LANES] += window.bins
+        cycles = max(lane_bins) + plan.used_bins // 4 + plan.entries[0][1].bins // 4
+    return cycles + PEAKS_BOUND_CORE_CYCLES
 
 
 def end_block(plan, start, rate):
@@ -444,6 +474,17 @@ def rate_switch():
     run.done()
     run.status()
     run.drain()
+
+    # rst_n at each half pll_clk cycle of a switch, in both directions; the
+    # rate bit of STATUS follows rate_sel
+    run.script.note("rate_switch: rst_n swept over rate switches")
+    steps = 16
+    run.model.reset()
+    expected = run.model.status(0)
+    run.script.call(CALL_RESET_SWEEP, [steps, 6109, 0, RESET_CORE, expected.words[1],
+                                       expected.masks[1] & ~0x200, SWEEP_RATE])
+    run.script.epoch += steps
+    run.now = 0.0
     return run
 
 
@@ -482,6 +523,29 @@ def core_reset():
                     dump_shift=0)
     run.at(1)
     run.configure(config, windows)
+    run.start(start, source)
+    run.finish()
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+
+    # rst_n alone at each half fe cycle of a block hand-off of an armed search
+    run.script.note("core_reset: rst_n swept over a block hand-off")
+    steps = 16
+    run.model.reset()
+    expected = run.model.status(0)
+    run.script.call(CALL_RESET_SWEEP, [steps, 15273, 0, RESET_CORE,
+                                       expected.words[1], expected.masks[1], SWEEP_HANDOFF])
+    run.script.epoch += steps
+    run.now = 0.0
+
+    # A START with nothing loaded since the reset runs on the reset values:
+    # one coarse interval of one block on PRN 1, whose sums the model gives
+    run.script.note("core_reset: search on the reset configuration and window table")
+    start = 7
+    satellite = Satellite(1, code_phase_for(start, 700.0), doppler_hz=0.0, amplitude=1.0)
+    source = SignalSource([satellite], noise=0.2, seed=53)
+    run.at(1)
     run.start(start, source)
     run.finish()
     run.drain(run.search_end)
@@ -580,6 +644,12 @@ def host_reset():
     run.drain(run.search_end)
     run.status()
     run.drain()
+
+    # host_rst_n alone at each host cycle of a STATUS exchange
+    run.script.note("host_reset: host_rst_n swept over a command crossing")
+    expected = run.model.status(0)
+    run.script.call(CALL_RESET_SWEEP, [24, 19231, 1300, RESET_HOST,
+                                       expected.words[1], expected.masks[1], SWEEP_STATUS])
     return run
 
 
@@ -597,12 +667,13 @@ def both_resets(seed):
     run.status()
     run.drain()
 
-    # Reset at each host cycle of a STATUS crossing; seed 2 steps at another phase
+    # Reset at each host cycle of a STATUS exchange, the command's crossing and
+    # the response's; seed 2 steps at another phase
     expected = run.model.status(0)
-    steps = 16 if rate == "high" else 24
-    run.script.note(f"both_resets: reset swept over {steps} cycles of a command crossing")
+    steps = 32 if rate == "high" else 44
+    run.script.note(f"both_resets: reset swept over {steps} cycles of a STATUS exchange")
     run.script.call(CALL_RESET_SWEEP, [steps, 19231, 700 * seed, RESET_BOTH,
-                                       expected.words[1], expected.masks[1]])
+                                       expected.words[1], expected.masks[1], SWEEP_STATUS])
     run.script.epoch += steps
     run.model.reset()
     run.now = 0.0
@@ -927,6 +998,7 @@ def expect_any_discards(run, plan, start):
 
     result = run.model.search_result(blocks, sorted(outcomes)[0])
     run.script.expect(Expected(result.packets[0], [MASK32, 0, 0]), search=True, capture=True)
+    run.bound_peaks()
     run.model.complete(result)
     run.model.counters_known = False
     run.model.known[:] = False
