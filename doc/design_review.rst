@@ -437,3 +437,61 @@ every gated register with a reset has an asynchronous one. Gate-level
 simulation with the kit's gate model, timing and crossings on the new gated
 clocks (two of whose enables come from host ports), a scan flush of this
 netlist, and the 6- and 7-lane configurations were not checked.
+
+Closure findings
+----------------
+
+The layout of record before closure (signoff_01) passed the sign-off command
+but missed the core_clk insertion limit, and its rate-switch pulse width was
+checked only without delays. The closure work found the causes below. Each
+row names the change and the check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 26
+
+   * - Row
+     - Finding
+     - Change
+     - Check
+   * - 1
+     - The bank gate's tree set the core insertion delay (3.85 ns). Its
+       sinks, the bank accumulators, were spread over the west half of the
+       channel, and the tree builder gave it nine levels and padded every
+       other branch to it.
+     - Each bank accumulator is held in a strip of rows at its macro; leaf
+       clusters of 30 sinks within 150 um.
+     - ``make check-clocks``, with the stage-by-stage path report (run
+       clock_tree_01).
+   * - 2
+     - The switch's AND-OR output stage took 0.67 ns and stretched every
+       high pulse by 0.32 ns at the slow corner, so on a netlist with delays
+       the narrowest low pulse was 5.79 ns.
+     - Two levels of NAND gates: 0.36 ns, and 7 ps of stretch left.
+     - ``make rate-switch-ss`` and ``rate-switch-ff`` on the routed netlist
+       with SDF delays. They still fail by 7 ps (ss, low pulse) and 13 ps
+       (ff, high pulse), which is listed as open.
+   * - 3
+     - The flow's own extraction, with the nominal rules, put the slow
+       corner's clock arrivals up to 0.26 ns earlier than the maximum rules
+       that sign-off uses there.
+     - The final stage extracts each sign-off corner with its own rules, and
+       the stage reports, the clock checks and the hand-off views use them.
+     - ``make check-clocks``.
+   * - 4
+     - Synthesis dropped 61 register bits that nothing read.
+     - Removed from the RTL.
+     - ``make equivalence-rtl RTL_BASE=2eec065`` proved the RTL equal to
+       the one before.
+   * - 5
+     - The random synchronizer delay of review case 3 had been used only
+       outside the repository. As a simulation-only option of the
+       synchronizer wrapper it broke sign-off's design check, which allows
+       no system task and no synthesis switch in the RTL.
+     - Taken out of the wrapper again.
+     - None: open.
+   * - 6
+     - Timing misses that routing leaves had no scripted repair.
+     - An ECO stage on the routed design repairs setup, hold and limits at
+       both corners with extracted parasitics, and reports its changes.
+     - ``build/eco/eco.txt`` of each run.

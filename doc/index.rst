@@ -10,4 +10,6 @@ sky130hd.
    specification
    interface
    integration
+   verification
+   release_notes
    design_review

@@ -446,8 +446,9 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1 (width to height) at 46% starting
-utilization. The floorplan script computes it from the synthesized cell area
-and the macro area, and it is fixed at RTL freeze. The core height is a whole
+utilization. The floorplan script computed it from the synthesized cell area
+and the macro area at RTL freeze, and it now holds that outline as fixed
+figures whatever the netlist's area. The core height is a whole
 number of rows and the core width a whole number of sites, and the die adds a
 margin of at least 10 um for the pins, so the die is exactly 1.6:1 and the
 core 1.597:1. The table gives the outline of run place_01 (*Runs*), computed
@@ -517,14 +518,24 @@ pins on all four sides (port 0 at the bottom and left, port 1 at the top and
 right, with four port 1 address bits at the bottom), and each side needs
 routing access.
 
-The central channel holds, west to east, the sample front beside the west
-pins, the lanes in two rows of four around the block register and the
-half-chip sums with the allocator between them, the dump and peak units
-between N0 and N1, and the decoder, formatter and host link at the east edge.
-The clock switch and the root clock gates sit at the core centre, and each
-bank accumulator sits at the read port of its bank. The floorplan script
-finds macros and pins by query, and the placement is refined from placed
-timing and congestion. The pins follow the neighbours: the front end on the
+Two groups of cells are held in place by regions that the floorplan script
+writes. The clock switch and the core's root clock gates stay in a box of
+60 um by 12 rows at the core centre. Each bank's accumulator (the noncoherent
+bank wrapper for N0 and N1) stays in a strip of 30 rows along its macro's
+channel edge, with the macro's width, so that its registers sit at the read
+port. The rest is placed freely, timing-driven. The placer puts the lanes,
+allocator, crossbar and dump unit in the middle of the channel, and the
+decoder, formatter and host link towards the east pins (host link at a median
+x of 2,546 um). The block hand-off lands south-west of the centre (median
+x 1,249 um) and the sample front's few registers east of it, not beside the
+west pins as first planned. Those pins carry the front end's 2-bit samples
+at 32.7 MHz and have 30 ns of budget, while the hand-off's buffers are read
+by the lanes in the middle, so we leave that choice to the placer. The bank strips were added
+for the clock tree. Without them the bank accumulators spread over the west
+half of the channel, the bank gate's tree reached every part of it and set
+the core's insertion delay. With them that delay fell from 3.79 to 3.43 ns
+and the placed setup slack rose from +0.78 to +0.94 ns (run clock_tree_01).
+The floorplan script finds macros, pins and the regions' members by query. The pins follow the neighbours: the front end on the
 west, the host on the east, and the PLL, reset, rate control and test pins on
 the south (*Integration*, section Pins).
 
@@ -562,31 +573,52 @@ and ``core_clk`` had a low pulse of 0.7 to 1.2 ns. The rate-switch check
 starts its switches from random resets, and over 300 switches it finds no
 pulse below 6.11 ns.
 
-The output stage is three AND gates and an OR. ``test_mode`` forces both
-functional gates shut after their enable flops and opens the scan branch.
-``core_clk`` thus passes the same combining gate in all modes, and no
-functional edge can reach it during shift. The fe, host and PLL-side
+The output stage is two levels of NAND gates: a ``nand3b`` for each source
+(``test_mode`` on its inverted input, the side's enable and the clock) and a
+``nand2`` for ``scan_clk`` with ``test_mode``, combined by a ``nand3``. A
+clock edge thus passes one falling and one rising output, and the two
+levels' rise and fall delays largely cancel. The AND-OR stage it replaced
+stretched every high pulse by 0.32 ns at the slow corner in its OR's
+three-high PMOS stack, and took 0.67 ns against 0.36 ns. ``test_mode``
+forces both functional gates shut after their enable flops and opens the
+scan branch. ``core_clk`` thus passes the same combining gate in all modes,
+and no functional edge can reach it during shift. The fe, host and PLL-side
 registers get ``scan_clk`` through their own ``test_mode`` muxes, and all
 registers shift on ``scan_clk``.
 
-The core tree is budgeted from the switch inputs to the farthest register or
-SRAM clock pin, about 2.2 mm of route from the centre:
+The core tree starts at the combining gate at the core centre. The root
+clock gates (bank, dump, sweep, table, lanes) sit beside it in the clock
+root region, so each gated branch starts there. Below them the tree builder
+builds trees of inverter pairs, with leaf clusters of at most 30 sinks
+within 150 um, and pads the shorter branches to the longest. The longest is
+the bank gate's, whose sinks are the twenty SRAM clock pins and the bank
+accumulators in their strips at the ten macros, up to 1.5 mm from the
+centre. The budget is counted from the switch inputs to the latest register
+or SRAM clock pin at ss_100C_1v60, with 5% OCV and the slow corner's
+extraction (maximum RC rules):
 
-=================================================  ============
-Part                                               Budget
-=================================================  ============
-Clock switch and root gate (slow corner)           about 1.1 ns
-Tree below the root gates                          1.8 ns
-Total                                              2.9 ns
+=================================================  ============  =============
+Part                                               Budget        signoff_02
+=================================================  ============  =============
+Switch output stage (two NAND levels)              0.4 ns        0.36 ns
+Root clock gate                                    0.4 ns        0.33 ns
+Trunk to the banks (three to four levels)          1.3 ns        1.44 ns
+Branch and leaf levels, with balancing             1.0 ns        1.26 ns
+Total                                              3.1 ns        3.39 ns
 Limit, in both rate modes                          3.5 ns
-Margin                                             0.6 ns
-=================================================  ============
+=================================================  ============  =============
+
+The tree builder adds two padding cells on the longest branch (0.44 ns and
+0.43 ns on under 70 um of wire), so the trunk and branch parts come out over
+their budget and the margin is 0.11 ns. A tree built by script from the root
+gates down was tried and was slower (run clock_tree_01): a ``clkbuf_16``
+takes 0.4 ns into 0.2 pF at the slow corner, twice an inverter, and a
+buffer driving a long star-connected trunk took up to 0.9 ns.
 
 Skew within each domain must stay at 0.6 ns or less. The core tree below the
 switch is the same for both sources, and insertion and skew are checked in
 both rate modes. Each macro has its two clock pins on opposite edges, and the
-branch to the clock of the write port runs round the macro. The 1.8 ns figure
-is a budget to be tried at the floorplan, not yet a result.
+branch to the clock of the write port runs round the macro.
 
 ======================  ====================================================  ==========================================
 Mode                    Case analysis                                         Clocks

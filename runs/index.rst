@@ -54,6 +54,43 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 622,331
 
-``signoff.csv`` holds the main figures of ``signoff_01``, written by the
+   * - `clock_tree_01 <clock_tree_01.rst>`_
+     - 6e52a54 to a5528bb
+     - clock tree stage, eleven attempts
+     - see record
+     - 0
+     - see record
+     - not routed
+     - not routed
+     - see record
+   * - `rate_switch_timed <rate_switch_timed.rst>`_
+     - a5528bb
+     - timed rate-switch simulation
+     - +0.86 (low_rate +3.21, scan_shift +6.63)
+     - 0
+     - +0.10
+     - 0
+     - not measured
+     - not measured
+   * - `signoff_02 <signoff_02.rst>`_
+     - a5528bb
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.96 (low_rate +3.19, scan_shift +6.52)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 626,516
+   * - `power <power.rst>`_
+     - 32acb2c
+     - power and clock insertion reports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+``signoff.csv`` holds the main figures of ``signoff_02``, written by the
 sign-off command's ``--record`` run; the command's record check compares
 later runs with it.

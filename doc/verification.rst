@@ -1,0 +1,217 @@
+Verification
+============
+
+The block is verified against *Interface* by a bit-exact reference model and a
+self-checking top-level testbench. For every run the model writes a case file:
+the samples, the commands with their timing, and every result packet it
+expects. The bench plays the case file at the ports, takes the result stream
+and compares each packet with the model word by word. It accepts either order
+only where *Interface* (section Order and shared resources) leaves the order
+free. Where the result depends on timing that *Interface* does not fix (which
+blocks a coarse search at low rate discards), the model lists every plausible
+outcome and the bench accepts exactly one that agrees with ``STATUS``.
+
+Besides the packets, the bench checks in every run:
+
+- that ``cmd_ready`` and ``res_valid`` are low while a reset is asserted,
+- that the first command word after every reset is taken in the first
+  ``host_clk`` cycle in which ``cmd_ready`` is high,
+- that the first ``PEAKS`` header of every search comes within the bound of
+  *Interface* (section Peaks), counted from the last sample of the search's
+  last block,
+- that the run ends before its watchdog.
+
+The ``PEAKS`` bound is counted at the rate of the wait, and at the low rate
+with the settling time added if ``rate_ack`` changed in it. A host reset
+between the two events lifts the bound for that search, which the bench
+notes. A run that receives ``PEAKS`` but holds none of them to a bound fails.
+
+Bench runs
+----------
+
+The sign-off runs each of these on the RTL and on the synthesized and final
+netlists. All of them pass on the RTL, and together they take about 5 s of
+wall time for 6.8 ms of simulated time.
+
+===================================  ====================================================================
+Run                                  What it checks
+===================================  ====================================================================
+``+test=workload``                   Sustained coarse search at high rate: zero discards, issued count
+                                     and ``PEAKS`` equal to the model, the throughput figure, and the
+                                     activity for power
+``+test=fine_low``                   Fine searches at low rate with zero discards and zero waits: 16
+                                     unequal windows with Doppler and code rate, 16 windows of 60 bins
+                                     with a gap of 2, ``START`` at the least lead with the longest seek
+``+test=idle``                       Idle for a known number of blocks with idle activity, ``STATUS``,
+                                     a fine search at a future block, and one-block intervals without a
+                                     gap whose dumps queue
+``+test=rate_switch``                Rate switches under traffic in both directions, ``pll_clk`` stopped
+                                     after ``rate_ack`` falls; then ``rst_n`` at each half ``pll_clk``
+                                     cycle of 16 switches, after each of which ``rate_ack`` must follow
+                                     ``rate_sel``
+``+test=core_reset +test_mode``      ``rst_n`` alone at its minimum length during a dump with packets
+                                     crossing both ways, the first access, a search; ``rst_n`` at each
+                                     half ``fe_clk`` cycle of a block hand-off of an armed search; a
+                                     search on the reset configuration; then the test-mode phase below
+``+test=host_reset``                 ``host_rst_n`` alone at each word of a ``PEAKS`` packet and of a
+                                     ``STATUS`` response with the search going on, during a read-out,
+                                     in the reporting state of 16 windows, and at each of 24 host cycles
+                                     of a ``STATUS`` exchange
+``+test=both_resets +seed=1``        Random traffic at high rate, both resets from that random state,
+                                     then both resets at each of 32 host cycles of a ``STATUS``
+                                     exchange and a search
+``+test=both_resets +seed=2``        The same at low rate with ``pll_clk`` stopped, over 44 host
+                                     cycles at another phase
+``+test=errors``                     Every error code, commands in the wrong state, ``READ_BINS`` then
+                                     ``START`` under back-pressure, ``ABORT`` in the reporting state,
+                                     ``ABORT`` and ``START`` swept across a block hand-off
+``+test=saturation +sram_seed=7``    Noncoherent saturation, with the SRAMs started from random contents
+``+test=coarse_low``                 Coarse searches at low rate with discards, and whole intervals
+                                     discarded without a dump gap
+``+test=code_doppler``               Code-rate words that move coarse and fine windows across the end
+                                     of the code period, and every entry of the rotation table
+===================================  ====================================================================
+
+The sign-off allows twelve runs, so the test-mode phase follows the case
+file of ``+test=core_reset`` instead of having a run of its own.
+
+Test mode
+---------
+
+In test mode at RTL there are no scan chains yet, so the phase checks what
+the chains will rely on. ``test_mode`` is raised with every domain in reset,
+``scan_en`` stays low, and ``pll_clk``, ``fe_clk`` and ``host_clk`` are
+stopped. With ``scan_clk`` alone at 25 MHz:
+
+- ``cmd_ready`` rises 4 rising edges of ``scan_clk`` after ``rst_n`` is
+  released, where the reset synchronizers would give 6,
+- a ``STATUS`` response starts 18 edges after its header is taken, and shows
+  the idle state, 8 lanes, 8 banks and zero counters,
+- after 128 samples, on every second edge, ``STATUS`` shows block 2,
+- ``rate_ack`` rises 6 falling edges after ``rate_sel`` rises and falls 3
+  after it falls, and ``STATUS`` shows it,
+- with the three functional clocks running again, the ``STATUS`` exchange
+  is the same,
+- with ``scan_clk`` stopped, ``rst_n`` clears ``cmd_ready`` at once.
+
+Throughout the phase, ``cmd_ready``, ``res_valid`` and ``res_data`` may change
+only at a rising edge of ``scan_clk``, and ``rate_ack`` only at a falling edge.
+The cycle counts are those of the RTL, in which every register takes
+``scan_clk`` in this mode, so the block is one synchronous design and the
+counts are exact. A core clock taken from the inverted ``scan_clk`` gives a
+``STATUS`` response after 17 edges.
+
+Project checks
+--------------
+
+========================================  =============================================================
+Target                                    What it checks
+========================================  =============================================================
+``make rate-switch``                      Rate switches under traffic from random resets on the final
+                                          netlist without delays: settling within 4 outgoing plus 4
+                                          incoming cycles, no ``core_clk`` pulse below 6.11 ns
+``make rate-switch-ss``,                  The same on the routed netlist with the delays of the slow and
+``make rate-switch-ff``                   the fast corner
+``make reset-x``                          No control output unknown after both resets at their minimum
+                                          length, in the four-state simulator
+``make scan-flush``                       A pattern through all 16 chains of the stitched netlist, with
+                                          ``fe_clk`` and ``pll_clk`` toggling during shift
+``make idle-power``                       Idle standard-cell power at most 15% of the workload's, from the
+                                          activity of ``+test=idle`` and ``+test=workload``
+``make check-clocks``                     Skew at most 0.6 ns in each domain, ``core_clk`` insertion at most
+                                          3.5 ns from the switch inputs, in both rate modes
+``make check-chains``                     16 chains, each from its scan input to its scan output, in the
+                                          placed and in the final database
+``make check-floorplan``                  The placed design against the floorplan and scan targets:
+                                          utilization, keep-outs, pin sides, macro orientation, layers
+``make equivalence``                      The placed netlist proved equal to the RTL
+``make equivalence-rtl``                  The RTL proved equal to that of an earlier commit, for changes
+                                          that must not change behaviour
+========================================  =============================================================
+
+Reset rules and their cases
+---------------------------
+
+The rules are those of *Interface* (section Resets) and *Specification*
+(section Resets).
+
+==================================================================  ==============================================
+Rule                                                                Case
+==================================================================  ==============================================
+``rst_n`` asserts at once everywhere                                ``core_reset`` during a dump with packets
+                                                                    crossing both ways; test mode with
+                                                                    ``scan_clk`` stopped; ``make reset-x``
+``rst_n`` at its minimum of 200 ns clears every synchronizer and    Every ``rst_n`` of the bench is 200 ns, at
+both FIFOs, also at low rate                                        high rate and, in ``both_resets`` seed 2, at
+                                                                    low rate
+Sample and block counters start at zero                             Live block number of every ``STATUS`` after a
+                                                                    reset, and the searches after ``core_reset``
+                                                                    and ``both_resets``
+The switch selects the clock that ``rate_sel`` names                ``rate_switch`` sweep; ``both_resets`` seed 2,
+                                                                    released at low rate with ``pll_clk`` stopped
+Configuration and window table take their reset values              ``core_reset``: a search with nothing loaded
+No search armed after ``rst_n``                                     ``core_reset``: no ``PEAKS`` of the search cut
+                                                                    in its dump, and the hand-off sweep with a
+                                                                    search armed
+``host_rst_n`` empties both FIFOs and drops a partial command       ``host_reset`` sweep; the case after two
+                                                                    words of a ``WINDOW`` is not in this release
+``host_rst_n`` drops unexecuted commands and stops a read-out       ``host_reset`` during ``BINS``, then
+                                                                    ``READ_BINS`` again
+A command read within three core cycles of ``host_rst_n``           ``host_reset`` sweep over a ``STATUS``
+falling is still executed                                           exchange, the response accepted only before
+                                                                    the reset
+``host_rst_n`` drops queued and partly sent responses               ``host_reset`` at each word of ``PEAKS`` and
+                                                                    of ``STATUS``
+``host_rst_n`` leaves search, configuration, table and banks        ``host_reset``: the search goes on, ``PEAKS``
+                                                                    and ``READ_BINS`` after the reset
+``PEAKS`` of a search that reports after the host reset are sent    ``host_reset`` with the search armed
+A host reset in the reporting state drops the rest, state idle      ``host_reset`` in the reporting state of 16
+                                                                    windows
+``host_rst_n`` at its minimum of 200 ns                             Every ``host_rst_n`` of the bench is 200 ns
+No port accepts a transfer while the logic behind it is in reset    ``cmd_ready`` and ``res_valid`` checked low in
+                                                                    every reset of every run
+First command word in the first cycle of ``cmd_ready``              Checked after every reset of every run
+``test_mode`` bypasses the reset synchronizers                      Test-mode phase of ``core_reset``
+Each reset alone and in mid-traffic                                 ``core_reset``, ``host_reset``
+Both resets together from a random start state                      ``both_resets`` after random traffic; the
+                                                                    sign-off's netlist runs from random starts
+Resets in each cycle of a transfer between clocks                   Command and result FIFOs: ``both_resets`` and
+                                                                    ``host_reset`` sweeps; block hand-off:
+                                                                    ``core_reset`` sweep; clock switch:
+                                                                    ``rate_switch`` sweep
+==================================================================  ==============================================
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic, and
+replaces those that it proves equivalent. With the present bench, 28 of 30 and
+20 of 20 are caught (26 of 30 and 19 of 20 before the ``PEAKS`` bound and the
+test-mode phase). The late coarse peak scan (the scan constant 512 read as
+520) is caught by the ``PEAKS`` bound in ``+test=workload``, since its
+``PEAKS`` come 8 core cycles late. The RTL was also run with every bit
+synchronizer taking a change one cycle late at random, a simulation option
+that has since been taken out of the RTL. Over 15 such draws the least margin
+to the bound was 13.6 ns at high rate, and the late mutant exceeds the bound
+by 16.5 ns or more. A core clock on the inverted ``scan_clk`` is caught by the
+test-mode phase. A lane's seek flag cleared in the first cycle of its seek
+instead of the last survived one draw and is now proved equivalent, because
+``lane_ready`` is also held low while the engine seeks.
+
+Two mutants survive, and neither changes anything that the ports show:
+
+``test_enable`` of the lane 1 clock gate stuck at 1
+  The gate then runs in idle. The lane's inputs come from the allocator,
+  whose own gate is closed, so they hold still. The lane's engine sits idle,
+  its pipeline valid bits are low, and every data register that runs on is
+  read only under a valid bit. ``START`` seeks every slot again from the
+  reset code state, so nothing that ran on in idle reaches a result. In scan
+  shift the gate is open anyway. The mutant costs idle power only, in the
+  clock tree of one lane, which the idle-power figure would show. A bench that watches
+  the gate itself cannot stand in for it, because the mutant check simulates
+  the design flattened.
+
+``sequence_bin`` of the dump unit without reset
+  The register is loaded at every dump start (the first fine segment's base
+  or bin 0) and is read only while the dump sequence is active, so its reset
+  value is never used.

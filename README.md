@@ -11,30 +11,33 @@ end's clock (low rate, fine-time searches).
 
 <img src="runs/layout.png" width="480" alt="Routed design: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-The figures below come from commit 32acb2c (run `signoff_01` in
-[runs](runs/index.rst)). On that layout the sign-off command gives
-**SIGNOFF PASS gps_correlator: 29 passed**, and every own check passes but one: the core_clk insertion
-delay is 3.85 ns against 3.5 ns, so the block is **not signed off** and that
-miss stands in `signoff/pending`.
+The figures below come from commit a5528bb (run `signoff_02` in
+[runs](runs/index.rst), `make signoff` from a clean checkout); later commits
+change documents only. On that layout the sign-off command gives
+**SIGNOFF PASS gps_correlator: 28 passed**, and every own check passes but
+one: with SDF delays the narrowest core_clk pulse at the switch output is
+7 ps (ss) and 13 ps (ff) short of 6.11 ns. That miss stands in
+`signoff/pending`, so the block is **not signed off**.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV | setup slack +0.84 ns | signoff_01 |
-| Core clock, low rate | 30.547 ns | setup slack +4.11 ns | signoff_01 |
-| Scan shift | 40 ns | setup slack +6.39 ns | signoff_01 |
-| Hold, every mode at ff_n40C_1v95 and ss | 50 ps uncertainty | worst hold slack +0.101 ns | signoff_01 |
+| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV | setup slack +0.96 ns | signoff_02 |
+| Core clock, low rate | 30.547 ns | setup slack +3.19 ns | signoff_02 |
+| Scan shift | 40 ns | setup slack +6.52 ns | signoff_02 |
+| Hold, every mode at ff_n40C_1v95 and ss | 50 ps uncertainty | worst hold slack +0.078 ns (scan shift, ff) | signoff_02 |
 | Throughput, high rate | 320 bin updates per block per lane (2,560 at 8 lanes) | 2,560 (320 per lane) | bench `+test=workload` |
 | Throughput, low rate | 128 per lane (1,024) | 1,024 (128 per lane) | bench `+test=fine_low` |
-| Size | about 38,000 instances planned, 76,000 ceiling | 45,178 cells synthesized, 52,176 placed (taps and fill aside) | signoff_01 |
-| Outline | 1.6:1 at 46% starting utilization | die 3046.40 x 1904.00 um, core 3005.18 x 1882.24 um, 46.0% (49.1% after scan, tree and repair) | signoff_01 |
-| Skew in each domain | 0.6 ns | core 0.42, fe 0.15, host 0.03, pll 0.01, scan 0.42 ns (own check); 0.50 ns (sign-off) | signoff_01 |
-| core_clk insertion from the switch inputs | 3.5 ns in both rate modes | **3.847 ns** high rate, 3.842 ns low rate: open | signoff_01 |
-| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | signoff_01 |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.04% per rail (an estimate, see below) | signoff_01 |
-| Idle power | 15% of a coarse search's standard-cell power | 10.0% (5.0 mW against 50.2 mW, routed netlist, extracted parasitics, tt) | signoff_01 |
-| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | 3 outgoing + 4 incoming cycles at most (142.6 ns), narrowest pulse 6.11 ns, over 600 switches on the routed netlist | signoff_01 |
-| Scan | 16 chains | 16 chains of 625 or 626 flops with 4 lockup latches, all flushed with the functional clocks running | signoff_01 |
-| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.1% branches; mutants 26 of 30 and 20 of 20 | signoff_01 |
+| Size | about 38,000 instances planned, 76,000 ceiling | 45,358 cells synthesized, 53,057 placed (taps and fill aside) | signoff_02 |
+| Outline | 1.6:1 at 46% starting utilization, fixed at RTL freeze | die 3046.40 x 1904.00 um (5,800,346 um2), 49.1% after scan, tree and repair | signoff_02 |
+| Skew in each domain | 0.6 ns | core 0.36, fe 0.38, host 0.02, pll 0.24, scan 0.47 ns (own check) | signoff_02 |
+| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.391 ns high rate, 3.361 ns low rate (slow corner extraction) | signoff_02 |
+| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | signoff_02 |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.04% per rail (an estimate, see below) | signoff_02 |
+| Idle power | 15% of a coarse search's standard-cell power | 9.6% at tt (10.5% at ss) | signoff_02 |
+| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | 3 + 4 cycles at most; no delays: 6.11 ns over 600 switches; **with delays 6.1026 ns (ss) and 6.0964 ns (ff): open** | signoff_02 |
+| Scan | 16 chains | 16 chains of 625 or 626 flops with 4 lockup latches, all flushed | signoff_02 |
+| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 28 of 30 and 20 of 20 | signoff_02 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; read-back check 115 of 115 | signoff_02 |
 
 LANES is 8. The count at the first full synthesis was 53,510 cells, and at
 this commit 45,178 against the plan's 38,000. Six lanes would come to about
@@ -48,44 +51,39 @@ design, and no separate flat-timing script is needed.
 
 ## RTL freeze
 
-The RTL is frozen at commit b1ba3e4, its last change (the clock switch's
-synchronizers, after the scan flush failed). The outline that 46% starting
-utilization at 1.6:1 gives is: die 3046.40 x 1904.00 um (5,800,346 um2), core
-3005.18 x 1882.24 um (5,656,470 um2), from 507,181 um2 of synthesized cells
-and 2,094,777 um2 of macros. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit b1ba3e4. Since then it changed three times,
+each for a reason from a report or a check: 61 register bits that nothing
+read were removed (proved equal by `make equivalence-rtl`), and the clock
+switch's output stage became two levels of NAND gates (timed rate-switch
+check and insertion delay). The outline stays at die 3046.40 x 1904.00 um
+and core 3005.18 x 1882.24 um, held as fixed figures by the floorplan script.
 
 ## What is open
 
-- **core_clk insertion delay**: 3.85 ns from the switch inputs against 3.5 ns
-  (3.49 ns on the layout before the last scan-chain fix, 3.38 to 3.57 ns over
-  earlier layouts). The tree below the bank gate takes about 2.4 ns against
-  the plan's 1.8 ns, because placement packs the logic at the core centre,
-  up to 1.4 mm from the west banks. A tree built only from strong buffers
-  was tried and was worse (4.76 to 5.07 ns), since the tree builder pads every
-  branch to the slowest one. A hand-built trunk to the banks is the next
-  step.
+- **Rate-switch pulse width with delays**: on the routed netlist with SDF
+  delays the narrowest core_clk pulse at the switch output is 6.1026 ns
+  (low, ss) and 6.0964 ns (high, ff) against 6.1095 ns. The limit is
+  exactly half the period of an ideal 50% source, so any rise and fall
+  imbalance fails it; the part from the tree between the pin and the switch
+  varies from layout to layout (run rate_switch_timed). Without delays it
+  passes.
+- The core_clk insertion margin is 0.11 ns; the tree builder pads the
+  longest branch with two cells (run clock_tree_01).
+- Hold at the fast corner in scan shift is +0.078 ns.
+- A random synchronizer delay in simulation (review case 3) is not in the
+  bench: as an option of the synchronizer wrapper it broke the sign-off's
+  design check, which allows no system task or synthesis switch in the RTL.
+- Two mutants survive: a lane clock gate's test enable stuck at 1 (power
+  only, not seen at the ports) and the dump unit's `sequence_bin` without
+  reset (reloaded before every use); the arguments are in
+  [doc/verification.rst](doc/verification.rst).
 - The IR figure is sign-off's, with the grid fed over all 69 met5 pin shapes
-  of each rail, where the chip's grid will join it; the chip's own drop adds
-  to it. The SRAM power is the 4 mW per macro of the specification, and the
-  SRAMs' views are typical only, so SRAM-bound timing and power figures are
-  estimates.
-- On a netlist with cell delays (tt, a trial layout) the narrowest core_clk
-  low pulse was 5.92 ns in steady state as well as across switches: the
-  clock path's duty-cycle distortion, not a switch glitch. The 6.11 ns limit is
-  met on the zero-delay netlist; sign-off's pulse-width check covers the
-  cells' own minimum pulse widths.
-- Hold margins are small: 0.10 ns at the fast corner in sign-off, against the
-  flow's hold margin of 0.1 ns.
-- The four surviving mutants change no result word: a coarse peak search that
-  reads 8 groups past the end (the PEAKS leave 8 cycles later), a dump
-  register that is reloaded before every use, a clock gate's test enable
-  (power only) and the scan clock's polarity (test mode only).
-- The hand-off views (LEF, Liberty and SDC by mode beside the GDS, netlist
-  and SPEF that the flow writes) have no make target yet.
-- Two minor area savings found by review were not made: storing 2 bits per
-  sample in the front-end buffers (about 5% of cell area) and 4-bit half-chip
-  sums.
+  of each rail; the chip's own drop adds to it. The SRAMs' views are typical
+  only, so SRAM-bound timing and power figures are estimates.
+- The sample front is placed by the placer beside the core logic, not beside
+  its west pins (*Specification*, section Floorplan).
+- Gate-level simulation in Verilator with the kit's Verilog cell models
+  fails on some runs where the other simulators pass; not yet explained.
 
 ## Building and testing
 
@@ -100,8 +98,10 @@ sign-off's early check on the placed DEF, and proves the placed netlist equal
 to the RTL. It takes about 6 minutes.
 
 `make signoff` builds the layout from a clean checkout to GDS (about 5
-minutes), runs the project's own checks (rate switch, four-state reset, scan
-flush, idle power, skew and insertion, chains) and then the whole sign-off
+minutes), runs the project's own checks (rate switch without delays and with SDF delays at ss and ff, four-state
+reset, scan flush, idle power, skew and insertion, chains), the hand-off
+views (`make views`, in `build/handoff`) with their read-back check, the
+power and clock-insertion reports (`build/reports`) and then the whole sign-off
 (about 30 minutes). Other targets: `make synth`, `make place`, `make cts`,
 `make route`, `make final`, `make picture`, `make cases`.
 
