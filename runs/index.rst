@@ -90,6 +90,15 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
      - n/a
+   * - `gatesim_verilator <gatesim_verilator.rst>`_
+     - 32acb2c
+     - testbench on the routed netlist in Verilator with the kit's cell models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the main figures of ``signoff_02``, written by the
 sign-off command's ``--record`` run; the command's record check compares

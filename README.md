@@ -83,7 +83,11 @@ and core 3005.18 x 1882.24 um, held as fixed figures by the floorplan script.
 - The sample front is placed by the placer beside the core logic, not beside
   its west pins (*Specification*, section Floorplan).
 - Gate-level simulation in Verilator with the kit's Verilog cell models
-  fails on some runs where the other simulators pass; not yet explained.
+  fails because Verilator updates the kit's flop primitives in place, before
+  the bench's SRAM model samples them; the bench also needs a start-up phase
+  for random start states. Both fixes are proposed in run
+  gatesim_verilator and not applied in this release; the design is not at
+  fault.
 
 ## Building and testing
 
