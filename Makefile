@@ -50,12 +50,12 @@ DETAIL_HASH := $(call hash,flow/tie_padding.tcl,$(RESIZE_HASH))
 REPAIR_HASH := $(call hash,flow/check_place.tcl,$(DETAIL_HASH))
 EXPORT_HASH := $(call hash,flow/export_place.tcl flow/report_timing.tcl $(MODE_SDCS) $(SDC_SOURCES),$(REPAIR_HASH))
 PICTURE_HASH := $(call hash,flow/picture.tcl,$(EXPORT_HASH))
-CTS_HASH := $(call hash,flow/tie_padding.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_clock_balance.tcl flow/shift_hold_repair.tcl constraints/scan_shift.sdc,$(REPAIR_HASH))
+CTS_HASH := $(call hash,flow/tie_padding.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/pll_clock_chain.tcl flow/scan_clock_balance.tcl flow/shift_hold_repair.tcl constraints/scan_shift.sdc,$(REPAIR_HASH))
 CTS_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(CTS_HASH))
 GRT_HASH := $(call hash,flow/global_route.tcl flow/antennas.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call hash,,$(GRT_HASH))
 ROUTE_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(ROUTE_HASH))
-ECO_HASH := $(call hash,flow/eco.tcl flow/tie_padding.tcl $(SDC_SOURCES),$(ROUTE_HASH))
+ECO_HASH := $(call hash,flow/eco.tcl flow/tie_padding.tcl flow/global_route.tcl $(SDC_SOURCES),$(ROUTE_HASH))
 FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl flow/extract_corner.tcl,$(ECO_HASH))
 FINAL_REPORT_HASH := $(call hash,flow/report_stage.tcl flow/picture.tcl $(MODE_SDCS) $(SDC_SOURCES),$(FINAL_HASH))
 
@@ -244,15 +244,15 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
 	touch $@
 
-# Timing ECO on the routed design with extracted parasitics at both
-# corners, then filler cells. It reports what it changed, which may be
-# nothing.
+# Timing ECO on the routed design with each corner's own extraction, then
+# filler cells. It reports what it changed, which may be nothing.
 ECO_DIR = $(BUILD)/eco
 ECO_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	ECO_IN=$(RESULTS)/5_2_route_unrepaired.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REPORT=$(ECO_DIR)/eco.txt \
-	LAYOUT_SDC=$(abspath $(FLOW_DIR)/flow.sdc) DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_RULES=$(ss_100C_1v60_RULES) \
+	LAYOUT_SDC=$(abspath $(FLOW_DIR)/flow.sdc) DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_HOLD_MARGIN=0.05 \
+	ECO_SLOW_RULES=$(ss_100C_1v60_RULES) ECO_FAST_RULES=$(ff_n40C_1v95_RULES) \
 	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)" \
 	  $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -n 20 $(ECO_DIR)/eco.log; exit 1; }
 	tail -n 1 $(ECO_DIR)/eco.txt

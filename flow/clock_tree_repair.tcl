@@ -1,5 +1,7 @@
 # Timing repair behind the clock tree
 
+source [file join [file dirname [info script]] pll_clock_chain.tcl]
+
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints only give once the tree stands, so they are read again
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
-# Timing ECO on the routed design, with extracted parasitics and both
-# sign-off corners. It repairs what routing left of setup, hold, slew and
-# capacitance misses, routes the changed nets again, and writes the result,
-# which may be the design as it came.
+# Timing ECO on the routed design, with each sign-off corner's own
+# extraction. It repairs what routing left of setup, hold, slew and
+# capacitance misses, routes only the changed nets again, and writes the
+# result, which may be the design as it came.
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 define_corners slow fast
@@ -19,14 +19,24 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# One extraction serves both corners: the slow corner's maximum rules,
-# so hold at the fast corner is aimed at with a margin for its smaller
-# capacitances
-set rules $::env(ECO_RULES)
-set report [open $::env(ECO_REPORT) w]
+# Cut resistances in ohms, which the technology LEF leaves out
+dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Each corner's extraction, by its own rules, reaches the timer through
+# a SPEF file
+proc extract_corners {folder} {
+  foreach corner {slow fast} rules [list $::env(ECO_SLOW_RULES) $::env(ECO_FAST_RULES)] {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/$corner.spef
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
 
 proc worst {corner delay} {
-  set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
   return [get_property [lindex $paths 0] slack]
 }
 
@@ -37,26 +47,32 @@ proc summary {stream label} {
   }
 }
 
+set report [open $::env(ECO_REPORT) w]
+set work [file dirname $::env(ECO_REPORT)]
+extract_corners $work
+summary $report "Before the ECO"
+
 # Cells before, by name and master
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-extract_parasitics -ext_model_file $rules
-summary $report "Before the ECO"
-
-repair_routed_timing -setup_margin 0.0 -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter 64]
-
-extract_parasitics -ext_model_file $rules
-summary $report "After the ECO"
+# Repairs on the extracted wires, new wires estimated from global routes
+source [file join [file dirname [info script]] global_route.tcl]
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
 
 # What changed
 set added 0
 set resized 0
 set after {}
+set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -64,9 +80,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before $name]} {
     puts $report "added    $name $master"
     incr added
+    lappend changed $inst
   } elseif {[dict get $before $name] ne $master} {
     puts $report "resized  $name [dict get $before $name] -> $master"
     incr resized
+    lappend changed $inst
   }
 }
 set removed 0
@@ -76,9 +94,34 @@ dict for {name master} $before {
     incr removed
   }
 }
+
+# Only the nets of changed cells are routed again
+if {[llength $changed] > 0} {
+  set nets {}
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 0
+  check_antennas
+  extract_corners $work
+} else {
+  global_route -end_incremental
+}
+summary $report "After the ECO"
+
 puts $report "ECO: $added cells added, $removed removed, $resized resized"
 close $report
 puts "ECO: $added cells added, $removed removed, $resized resized"
-
-check_placement -verbose
 write_db $::env(ECO_OUT)
