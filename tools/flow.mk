@@ -59,3 +59,8 @@ endef
 # A script of plain OpenROAD Tcl on the router, $(1) script, $(2) log
 run_router = $(ROUTER) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1) > $(2) 2>&1
+
+# Every command and option in the scripts outside tools/ must be OpenROAD's
+.PHONY: portable
+portable:
+	python3 tools/portable_commands.py
