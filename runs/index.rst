@@ -82,8 +82,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 626,516
    * - `power <power.rst>`_
-     - 32acb2c
-     - power and clock insertion reports
+     - a5528bb
+     - power, clock insertion and scan chain reports, and the integration tables
      - n/a
      - n/a
      - n/a

@@ -48,15 +48,15 @@ if {[llength $sinks] == 0} {
   fail "no register or SRAM clock pin in $::env(LATENCY_DB)"
 }
 
-# Latency of the rising source edge, early and late. A sink behind a clock
+# Latency of the rising source edge, early and late, kept apart for the
+# registers and the SRAM clock pins of each clock. A sink behind a clock
 # inverter sees that edge fall, so each takes the earlier of its two arrivals.
 # The port budgets count from the mean of early and late arrival over the
-# registers, without the SRAMs, so that mean is given too.
+# registers, so each group gives its mean too.
 array set count {}
 array set earliest {}
 array set latest {}
-array set register_sum {}
-array set register_count {}
+array set sum {}
 set unclocked 0
 foreach pin $sinks {
   set name [get_full_name $pin]
@@ -77,52 +77,54 @@ foreach pin $sinks {
   if {abs($early) > 1e6 || abs($late) > 1e6} {
     fail "$name has no arrival of $clock"
   }
-  if {![info exists count($clock)]} {
-    set count($clock) 0
-    set earliest($clock) [list $early $name]
-    set latest($clock) [list $late $name]
-    set register_sum($clock) 0.0
-    set register_count($clock) 0
+  if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set group [list $clock srams]
+  } else {
+    set group [list $clock registers]
   }
-  incr count($clock)
-  if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set register_sum($clock) [expr {$register_sum($clock) + ($early + $late) / 2}]
-    incr register_count($clock)
+  if {![info exists count($group)]} {
+    set count($group) 0
+    set earliest($group) [list $early $name]
+    set latest($group) [list $late $name]
+    set sum($group) 0.0
   }
-  if {$early < [lindex $earliest($clock) 0]} {
-    set earliest($clock) [list $early $name]
+  incr count($group)
+  set sum($group) [expr {$sum($group) + ($early + $late) / 2}]
+  if {$early < [lindex $earliest($group) 0]} {
+    set earliest($group) [list $early $name]
   }
-  if {$late > [lindex $latest($clock) 0]} {
-    set latest($clock) [list $late $name]
+  if {$late > [lindex $latest($group) 0]} {
+    set latest($group) [list $late $name]
   }
 }
 
-# Every clock of the mode must reach a sink
+# Every clock of the mode must reach a register
 foreach clock [all_clocks] {
-  if {![info exists count([get_name $clock])]} {
-    fail "[get_name $clock] reaches no register or SRAM clock pin in $mode"
+  if {![info exists count([list [get_name $clock] registers])]} {
+    fail "[get_name $clock] reaches no register in $mode"
   }
 }
 
-# One row per clock pin and clock, added to the table
+# One row per clock pin, clock and group of sinks, added to the table
 set table $::env(LATENCY_TABLE)
 set new [expr {![file exists $table]}]
 set stream [open $table a]
 if {$new} {
-  puts $stream [format "%-9s %-10s %-13s %-9s %6s %7s %7s %7s  %-s" pin mode corner clock sinks min_ns max_ns mean_ns \
-    "earliest sink / latest sink"]
+  puts $stream [format "%-9s %-10s %-13s %-9s %-9s %6s %7s %7s %7s  %-s" pin mode corner clock sinks count \
+    min_ns max_ns mean_ns "earliest sink / latest sink"]
 }
 set rows {}
-foreach clock [array names count] {
-  lassign $earliest($clock) early first
-  lassign $latest($clock) late last
+foreach group [array names count] {
+  lassign $group clock kind
+  lassign $earliest($group) early first
+  lassign $latest($group) late last
   set port [root_port [get_clocks $clock]]
-  set mean [expr {$register_count($clock) ? $register_sum($clock) / $register_count($clock) : 0.0}]
-  lappend rows [list "$port $clock" [format "%-9s %-10s %-13s %-9s %6d %7.3f %7.3f %7.3f  %s / %s" $port $mode $corner \
-    $clock $count($clock) $early $late $mean $first $last]]
+  set mean [expr {$sum($group) / $count($group)}]
+  lappend rows [list "$port $clock $kind" [format "%-9s %-10s %-13s %-9s %-9s %6d %7.3f %7.3f %7.3f  %s / %s" $port \
+    $mode $corner $clock $kind $count($group) $early $late $mean $first $last]]
 }
 foreach row [lsort -index 0 $rows] {
   puts $stream [lindex $row 1]
 }
 close $stream
-puts "CLOCK LATENCY $mode $corner: [array size count] clocks, $unclocked sinks without a clock"
+puts "CLOCK LATENCY $mode $corner: [llength $rows] rows, $unclocked sinks without a clock"

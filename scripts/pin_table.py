@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin table of the integration notes, by edge, from the PINS section of a DEF."""
+"""Pins of a block by edge, from the PINS section of its DEF."""
 
 import argparse
 import re
@@ -9,6 +9,7 @@ from pathlib import Path
 
 SIDES = ("west", "east", "south", "north")
 PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$")
+DIRECTION = re.compile(r"\+\s+DIRECTION\s+(\S+)")
 SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACE = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
@@ -33,7 +34,9 @@ def read_pins(path):
             elif inside:
                 if found := PIN.match(line):
                     name = found[1]
-                    pins[name] = {"special": "+ SPECIAL" in found[2], "shapes": [], "place": None}
+                    direction = DIRECTION.search(found[2])
+                    pins[name] = {"special": "+ SPECIAL" in found[2], "shapes": [], "place": None,
+                                  "direction": direction[1].lower() if direction else None}
                 for shape in SHAPE.finditer(line):
                     pins[name]["shapes"].append((shape[1],) + tuple(int(value) for value in shape.groups()[1:]))
                 if place := PLACE.search(line):
@@ -66,51 +69,52 @@ def bus_of(name):
     return (found[1], int(found[2])) if found else (name, None)
 
 
-def table(header, rows):
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule]
+def pin_tables(path):
+    """Edge, signal pin and supply tables of a DEF, each as a header and rows."""
+    units, die, pins = read_pins(path)
+    groups = defaultdict(list)
+    supplies = []
+    for name, pin in pins.items():
+        shapes = placed_shapes(name, pin)
+        if pin["special"]:
+            supplies.append((name, shapes))
+            continue
+        if len(shapes) != 1:
+            raise ValueError(f"{name}: {len(shapes)} shapes")
+        if pin["direction"] not in ("input", "output"):
+            raise ValueError(f"{name}: direction {pin['direction']}")
+        side = side_of(name, shapes[0], die)
+        layer, x0, y0, x1, y1 = shapes[0]
+        along = (y0 + y1) / 2 if side in ("west", "east") else (x0 + x1) / 2
+        size = ((x1 - x0) / units, (y1 - y0) / units)
+        bus, _ = bus_of(name)
+        groups[side, bus, layer, pin["direction"]].append((along / units, name, size))
+    if not groups or not supplies:
+        raise ValueError(f"{path}: no signal pins or no supply pins")
 
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", type=Path)
-    args = parser.parse_args()
-
-    try:
-        units, die, pins = read_pins(args.def_file)
-        groups = defaultdict(list)
-        supplies = []
-        for name, pin in pins.items():
-            shapes = placed_shapes(name, pin)
-            if pin["special"]:
-                supplies.append((name, shapes))
-                continue
-            if len(shapes) != 1:
-                raise ValueError(f"{name}: {len(shapes)} shapes")
-            side = side_of(name, shapes[0], die)
-            _, x0, y0, x1, y1 = shapes[0]
-            along = (y0 + y1) / 2 if side in ("west", "east") else (x0 + x1) / 2
-            bus, _ = bus_of(name)
-            groups[side, bus, shapes[0][0]].append((along / units, name))
-    except (OSError, ValueError) as error:
-        print(f"PIN TABLE FAIL: {error}", file=sys.stderr)
-        return 1
+    # Edges, with the die's side lengths and the shape of their pins
+    lengths = {"west": die[3] - die[1], "east": die[3] - die[1], "south": die[2] - die[0], "north": die[2] - die[0]}
+    edges = []
+    for side in SIDES:
+        members = [member for key, group in groups.items() if key[0] == side for member in group]
+        layers = sorted({key[2] for key in groups if key[0] == side})
+        sizes = sorted({member[2] for member in members})
+        edges.append([side.capitalize(), f"{lengths[side] / units:.2f}", ", ".join(layers) or "none",
+                      ", ".join(f"{width:g} x {height:g}" for width, height in sizes) or "none", str(len(members))])
+    edge_table = (["Edge", "Length (um)", "Layer", "Pin shape, x by y (um)", "Signal pins"], edges)
 
     # Signal pins, one row per port or bus on each edge and layer
     rows = []
-    for (side, bus, layer), members in sorted(groups.items(), key=lambda item: (SIDES.index(item[0][0]), min(item[1]))):
-        indices = [bus_of(name)[1] for _, name in members]
+    for (side, bus, layer, direction), members in sorted(groups.items(),
+                                                         key=lambda item: (SIDES.index(item[0][0]), min(item[1]))):
+        indices = [bus_of(name)[1] for _, name, _ in members]
         label = f"``{bus}[{max(indices)}:{min(indices)}]``" if indices[0] is not None else f"``{bus}``"
         low, high = min(members)[0], max(members)[0]
         span = f"{low:.2f}" if len(members) == 1 else f"{low:.2f} to {high:.2f}"
-        rows.append([side.capitalize(), label, layer, span, str(len(members))])
-    lines = table(["Edge", "Port", "Layer", "Position (um)", "Pins"], rows)
+        rows.append([side.capitalize(), label, direction, layer, span, str(len(members))])
+    signal_table = (["Edge", "Port", "Direction", "Layer", "Position (um)", "Pins"], rows)
 
     # Supply straps
-    lines.append("")
     rows = []
     for name, shapes in sorted(supplies):
         layers = sorted({shape[0] for shape in shapes})
@@ -122,8 +126,25 @@ def main():
         rows.append([f"``{name}``", "/".join(layers), str(len(shapes)), "/".join(f"{value:g}" for value in heights),
                      "/".join(f"{value:g}" for value in pitch), f"{centres[0]:.2f} to {centres[-1]:.2f}",
                      f"{x_low:.2f} to {x_high:.2f}"])
-    lines += table(["Supply", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centres, y (um)", "Extent, x (um)"], rows)
-    print("\n".join(lines))
+    supply_table = (["Supply", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centres, y (um)", "Extent, x (um)"], rows)
+    return edge_table, signal_table, supply_table
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", type=Path)
+    args = parser.parse_args()
+
+    try:
+        tables = pin_tables(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"PIN TABLE FAIL: {error}", file=sys.stderr)
+        return 1
+    for header, rows in tables:
+        print("  ".join(header))
+        for row in rows:
+            print("  ".join(row))
+        print()
     return 0
 
 
