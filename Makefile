@@ -355,7 +355,7 @@ early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the checks of every landing
-ci: model-test cases-check function place check-floorplan check-chains early equivalence
+ci: model-test cases-check function sync-delay place check-floorplan check-chains early equivalence
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk

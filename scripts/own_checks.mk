@@ -1,4 +1,5 @@
-# The project's own checks: rate switch, four-state reset, scan flush, idle power
+# The project's own checks: rate switch, four-state reset, random synchronizer
+# delay, scan flush, idle power
 
 include tools/sim.mk
 
@@ -10,8 +11,8 @@ POWER_DEF ?= $(FINAL_DIR)/gps_correlator.def
 POWER_SPEF ?= $(FINAL_DIR)/gps_correlator.spef
 POWER_LIB ?= $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: rate-switch rate-switch-ss rate-switch-ff reset-x scan-flush idle-power own-checks
-own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x scan-flush idle-power
+.PHONY: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power own-checks
+own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power
 
 # Rate switches under traffic, on the RTL or on RATE_NETLIST without delays.
 # RATE_SWITCH_OUTPUT names the output pin of the switch's combining gate,
@@ -67,6 +68,19 @@ rate-switch-ff: $(RATE_SDF_DIR)/ff_n40C_1v95.sdf
 reset-x:
 	python3 scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x --simulate \
 	  "$(if $(RESET_NETLIST),$(call simulate_netlist,$(RESET_NETLIST),tests/reset_x_tb.sv,reset_x_tb),$(call simulate_rtl,$(RTL_FILES),tests/reset_x_tb.sv,reset_x_tb))"
+
+# The host-reset and both-reset runs of the bench on SYNC_RTL_FILES, with a
+# model of the bit synchronizer that takes a change one cycle late at random,
+# once with each seed. A monitor bound into both FIFOs fails a run that loads
+# a slot with no new word in it, which the ports do not always show.
+SYNC_RTL_FILES ?= $(RTL_FILES)
+SYNC_TEST_FILES = tests/sync_bit_random.sv tests/fifo_word_check.sv
+SYNC_SEEDS ?= $(shell seq 1 100)
+
+sync-delay:
+	python3 scripts/sync_delay_check.py --work $(CHECKS_DIR)/sync_delay --seeds $(SYNC_SEEDS) \
+	  --run +test=host_reset --run "+test=both_resets +seed=1" --run "+test=both_resets +seed=2" \
+	  --simulate "$(call simulate_rtl,$(filter-out %/sync_bit.sv,$(SYNC_RTL_FILES)) $(SYNC_TEST_FILES),tb/gps_correlator_tb.sv,gps_correlator_tb)"
 
 # A pattern through every scan chain of the stitched netlist
 scan-flush:
