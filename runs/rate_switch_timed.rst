@@ -121,6 +121,77 @@ pin-to-core_clk path whose rise and fall delays track each other across
 process corners and layouts, and no choice of the switch's cells gives that.
 The miss stands in ``signoff/pending``.
 
+Third attempt: a designed path from the pin
+-------------------------------------------
+
+Since the tree between the pin and the switch was the larger part and the
+one that moved between layouts, the flow now builds that path itself after
+the clock tree (``flow/pll_clock_chain.tcl``): 12 inverters 101 um apart over
+the 1,213 um from the pin, along the south strip, up the channel between
+banks 5 and 4 and on to the gate. The tree builder never sees it. The other
+``pll_clk`` sinks (the PLL-side switch flops behind their scan mux) hang on
+a ``clkbuf_1`` beside the pin and keep the branch the tree builder made, and
+chain, gates and branch buffer are ``dont_touch``. The stage list at ss on
+the routed layout shows what the chain does (ps, a plus sign stretches the
+high pulse, after each stage):
+
+======================================  =============  =============
+Point                                   ss_100C_1v60   ff_n40C_1v95
+======================================  =============  =============
+First stage input (pin wire, driver)    -18.6          -11.0
+After each inverter pair, ten inverters  -17 to -26    -11 to -14
+Switch gate input                       -20.0          -11.7
+After the gate and the combining gate   -26.9          -19.0
+======================================  =============  =============
+
+That first build had identical ``inv_4`` stages, ``nand3b_2`` and
+``nand3_2``. Each pair of stages gave back what it took to within 6 ps, so
+the chain as a whole added only -1.4 ps at ss and -0.6 ps at ff. What it
+cannot undo is the pin's own edge: the constraints' ``buf_2`` driver passes
+the rising pin edge 18.6 ps (ss) and 11.0 ps (ff) later than the falling one
+into the first stage, and a chain of equal stages keeps that offset to the
+end. The two NAND levels added -7 ps at both corners.
+
+The end stages and the two gates were then chosen against these edges. On
+the placed design the timer tried 675 sets of chain cell, spacing, gate,
+combining gate and its pin, and on the routed layout, with each corner's
+own SPEF, 189 sets of first, second and last stage and gate sizes (the
+timer's figure at the switch output and the simulation's agreed to 0.2 ps).
+The layout was then built again with a first stage of ``inv_1``, ten
+``inv_4``, a last stage of ``inv_2``, ``nand3b_2`` and ``nand3_2`` on pin C,
+and the branch buffer ``clkbuf_1``. Routed again, the switch output came
+within 5.8 ps (ss) and 2.6 ps (ff), against the +4.2 and +0.5 ps that the
+timer had found on the wires of the build before. Routing moves each stage
+pair by up to 6 ps, so a choice made on one layout's wires lands within
+about 10 ps on the next.
+
+=====================================  ===============  ===============  ===============
+Layout                                 Narrowest, ss    Narrowest, ff    Insertion, high
+=====================================  ===============  ===============  ===============
+AND-OR stage (32acb2c)                 5.7879 ns        6.0055 ns        3.85 ns
+NAND stage, tree-built path (a5528bb)  6.1026 ns        6.0964 ns        3.39 ns
+Chain of ``inv_4`` (first build)       6.0828 ns        6.0906 ns        3.48 ns
+Chain with sized ends (this release)   **6.1040 ns**    **6.1070 ns**    3.48 ns
+=====================================  ===============  ===============  ===============
+
+Each line is 600 switches a corner (``make rate-switch-ss`` and
+``rate-switch-ff``). Settling stayed at 3 outgoing and 4 incoming cycles at
+most. The chain's path is 1.46 ns at ss against 0.59 ns before, which lies
+outside the insertion budget, counted from the switch inputs. The weaker
+gates (``nand3b_2`` and ``nand3_2`` against ``nand3b_4`` and ``nand3_4``)
+add 0.06 ns to it, so the margin to 3.5 ns fell to 0.02 ns in ``high_rate``.
+The PLL-side enable flops now clock later than the gate's clock pin, and the
+gate's clock-gating checks on its enable keep 3.55 ns (hold, ss), 1.12 ns
+(hold, ff) and 1.38 ns (setup, ss) of slack without OCV.
+
+The miss is now 5.5 ps at ss and 2.5 ps at ff. With an ideal 50% source a
+pulse of exactly half the period needs the rising and falling edges to
+arrive together to 0.1 ps at both corners. The part that the block adds is
+within a few ps of zero, but it moves by several ps with each routing, and
+the pin driver of the constraints adds 11 to 19 ps that only a deliberate
+imbalance inside the block could offset. The check stays in
+``signoff/pending`` with the three attempts.
+
 Not checked
 -----------
 
