@@ -56,8 +56,9 @@ First review
      - moderate
      - The coarse window is 2,046 bins. Throughput is counted by issue slots
        while lanes have work.
-     - Not covered yet. It needs a coarse run with the signal at 0.2 chip
-       whose two peaks are compared with the model.
+     - ``+test=saturation``: coarse searches with the code 0.2 chip after
+       and before bin 0. The peaks (bins 0 and 1, then 0 and 2045) and
+       bins 2040 to 2047 and 0 to 7 are compared with the model.
    * - 5
      - Without code Doppler, at 3 kHz the code slides about 2 chips a second,
        so a 0.5 s search smears the peak over about 3 bins.
@@ -100,8 +101,9 @@ First review
      - Window ``w`` goes to lane ``w mod LANES``, which has
        ``ceil(16/LANES)`` slots. The specification states which searches
        discard blocks below 8 lanes.
-     - The bench runs the built configuration (8 lanes) only. Model runs at
-       6 and 7 lanes are not built yet.
+     - Model unit tests at 6, 7 and 8 lanes: window slots, start lead,
+       sweep lengths with bank waits, and the searches that discard. The
+       bench runs the built configuration (8 lanes) only.
    * - 10
      - A ``START`` accepted while the host holds back a ``READ_BINS``
        read-out lets the new search overwrite the noncoherent banks in

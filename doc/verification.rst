@@ -11,6 +11,20 @@ free. Where the result depends on timing that *Interface* does not fix (which
 blocks a coarse search at low rate discards), the model lists every plausible
 outcome and the bench accepts exactly one that agrees with ``STATUS``.
 
+Every run starts with 1 us in which both resets are high and every clock
+runs, with ``rate_sel`` high. Only then are both resets asserted and the case
+file's rate and PLL state applied. The phase is there for two-state
+simulators, which can start a reset signal at 0 so that it never falls. A
+register that only a falling reset clears would then keep its random start
+value until a clock edge reaches it, and ``core_clk`` does not run in reset.
+Nothing is judged in the phase. The host ports and the samples are idle, and
+the design's assertions are switched off until the resets fall.
+
+The SRAM models sample their inputs as they were before the clock edge
+(a clocking block with ``#1step`` input skew). In a netlist run the flip-flops
+that drive the macro pins can be updated earlier in the same time step, and
+a plain edge process would then take the new address.
+
 Besides the packets, the bench checks in every run:
 
 - that ``cmd_ready`` and ``res_valid`` are low while a reset is asserted,
@@ -30,8 +44,8 @@ Bench runs
 ----------
 
 The sign-off runs each of these on the RTL and on the synthesized and final
-netlists. All of them pass on the RTL, and together they take about 5 s of
-wall time for 6.8 ms of simulated time.
+netlists. All of them pass on the RTL, and together they take about 6 s of
+wall time for 7.1 ms of simulated time.
 
 ===================================  ====================================================================
 Run                                  What it checks
@@ -55,8 +69,9 @@ Run                                  What it checks
                                      search on the reset configuration; then the test-mode phase below
 ``+test=host_reset``                 ``host_rst_n`` alone at each word of a ``PEAKS`` packet and of a
                                      ``STATUS`` response with the search going on, during a read-out,
-                                     in the reporting state of 16 windows, and at each of 24 host cycles
-                                     of a ``STATUS`` exchange
+                                     in the reporting state of 16 windows, after 2 and after 4 words of
+                                     a ``WINDOW`` packet, and at each of 24 host cycles of a ``STATUS``
+                                     exchange
 ``+test=both_resets +seed=1``        Random traffic at high rate, both resets from that random state,
                                      then both resets at each of 32 host cycles of a ``STATUS``
                                      exchange and a search
@@ -65,7 +80,8 @@ Run                                  What it checks
 ``+test=errors``                     Every error code, commands in the wrong state, ``READ_BINS`` then
                                      ``START`` under back-pressure, ``ABORT`` in the reporting state,
                                      ``ABORT`` and ``START`` swept across a block hand-off
-``+test=saturation +sram_seed=7``    Noncoherent saturation, with the SRAMs started from random contents
+``+test=saturation +sram_seed=7``    Noncoherent saturation, with the SRAMs started from random contents;
+                                     coarse searches with the code 0.2 chip after and before bin 0
 ``+test=coarse_low``                 Coarse searches at low rate with discards, and whole intervals
                                      discarded without a dump gap
 ``+test=code_doppler``               Code-rate words that move coarse and fine windows across the end
@@ -74,6 +90,59 @@ Run                                  What it checks
 
 The sign-off allows twelve runs, so the test-mode phase follows the case
 file of ``+test=core_reset`` instead of having a run of its own.
+
+Partial command and wrap bins
+-----------------------------
+
+*Interface* (section Resets) states that ``host_rst_n`` drops a partly
+received command and leaves the window table alone. In ``+test=host_reset``
+the host sends a ``WINDOW`` packet for window 3 of the 16-window table with
+another PRN, phase, Doppler and bin count, and asserts ``host_rst_n`` twice:
+once after 2 of its 5 words, 500 ns later, so that the decoder has taken
+them and waits for the third, and once right after 4 words, so that words
+may still be in the command FIFO. The rest of the packet is never sent.
+After each reset the first transfer is a ``STATUS`` command, whose response
+must equal the model. The next search of the same 16 windows must give the
+model's ``PEAKS`` for the table as it was. A model that executes the partial
+packet fails the run on window 3's ``PEAKS`` and on the issued count.
+
+A coarse window has 2,046 bins, so that bin 2045 is followed by bin 0 of the
+next code period (*Specification*, section Bins and banks). The two coarse
+searches at the end of ``+test=saturation`` put the code 0.2 chip (0.4 of a
+bin) after bin 0 and 0.2 chip before it. Their peaks must be the model's,
+bins 0 and 1 and then bins 0 and 2045, which are two distinct adjacent code
+phases, and ``READ_BINS`` of bins 2040 to 2047 and 0 to 7 must show the
+model's sums with zero in bins 2046 and 2047. Run against a model whose
+window has 2,048 bins, the bench fails on both searches, where that model
+expects bin 2046 as the second peak.
+
+Lane counts below 8
+-------------------
+
+The bench runs the built configuration only. The model takes the lane count
+as a parameter, and its unit tests (``make model-test``) run it at 6, 7 and 8
+lanes:
+
+- window ``w`` takes slot ``w / LANES`` of lane ``w mod LANES``, with
+  ``ceil(16/LANES)`` slots, and all 16 windows of 60 bins fit,
+- the start lead is 5 blocks at 8 lanes and 7 at 6 or 7, and ``START`` with a
+  shorter lead gets error 4,
+- a coarse sweep is 256 cycles at 8 lanes, 296 at 7 and 343 at 6, where the
+  longest lane has 256, 293 and 341 bins and bank conflicts add lane waits
+  below 8 lanes (9 at 7 lanes and 2 at 6), and a full fine sweep is 120
+  cycles at 8 lanes and 180 at 6 or 7,
+- on searches with 32-block intervals, a coarse search at high rate discards
+  blocks only at 6 lanes, a fine search with full windows at low rate at 6
+  and 7 lanes, and a coarse search at low rate at every lane count, where at
+  8 lanes three blocks in a row are correlated and then one in two,
+- the ``PEAKS`` of a search without discards do not depend on the lane count,
+  while its bin addresses do.
+
+The model gives the sweep by letting each lane issue one bin a cycle, the
+lower lane index first when two lanes meet on a bank. It takes blocks into
+two sample buffers, each freed once the core has copied its block, and
+drops a block that finds no free buffer at its first sample. This timing is
+the model's own, and the RTL is simulated at 8 lanes only.
 
 Test mode
 ---------
@@ -153,8 +222,8 @@ Configuration and window table take their reset values              ``core_reset
 No search armed after ``rst_n``                                     ``core_reset``: no ``PEAKS`` of the search cut
                                                                     in its dump, and the hand-off sweep with a
                                                                     search armed
-``host_rst_n`` empties both FIFOs and drops a partial command       ``host_reset`` sweep; the case after two
-                                                                    words of a ``WINDOW`` is not in this release
+``host_rst_n`` empties both FIFOs and drops a partial command       ``host_reset`` sweep; ``host_reset`` after
+                                                                    2 and after 4 words of a ``WINDOW``
 ``host_rst_n`` drops unexecuted commands and stops a read-out       ``host_reset`` during ``BINS``, then
                                                                     ``READ_BINS`` again
 A command read within three core cycles of ``host_rst_n``           ``host_reset`` sweep over a ``STATUS``

@@ -12,8 +12,8 @@ COARSE_BINS = 2046
 BIN_ADDRESSES = 2048
 CODE_CHIPS = 1023
 CODE_PHASES = 2046
-START_LEAD_MIN = 5
 START_LEAD_MAX = 2**31 - 1
+CYCLES_PER_BLOCK = {"high": 320, "low": 128}
 
 OP_CONFIG = 0x01
 OP_WINDOW = 0x02
@@ -179,26 +179,51 @@ class Config:
                       self.dump_gap_blocks, self.dump_shift)
 
 
-class SearchPlan:
-    """Windows of a search as the allocator lays them out."""
+def window_slots(lanes):
+    return -(-WINDOWS // lanes)
 
-    def __init__(self, config, windows):
+
+def start_lead_blocks(lanes):
+    """Least START lead: 256 seek cycles a slot, counted in low-rate blocks."""
+    return window_slots(lanes) * 256 // CYCLES_PER_BLOCK["low"] + 1
+
+
+def bank_of(address):
+    return (address + address // SEGMENT_BINS) % BANKS
+
+
+class SearchPlan:
+    """Windows of a search as the allocator lays them out.
+
+    lane_runs holds the first bin and the bin count that each lane sweeps in
+    a block, and slot_of the lane and slot of each fine window.
+    """
+
+    def __init__(self, config, windows, lanes=LANES):
         self.config = config.copy()
+        self.lanes = lanes
+        self.slots = window_slots(lanes)
         self.entries = []
+        self.slot_of = {}
         if config.mode == 0:
             entry = windows[0]
             self.entries.append((0, Window(entry.prn, 0, entry.doppler, entry.code_rate,
                                            COARSE_BINS), 0))
+            share = -(-COARSE_BINS // lanes)
+            self.lane_runs = [(lane * share, min(share, COARSE_BINS - lane * share))
+                              for lane in range(lanes)]
         else:
-            fill = [0] * LANES
+            fill = [0] * lanes
             for index in range(WINDOWS):
                 window = windows[index]
                 if window.bins == 0:
                     continue
-                lane = index % LANES
+                lane = index % lanes
                 base = SEGMENT_BINS * lane + fill[lane]
                 fill[lane] += window.bins
                 self.entries.append((index, window.copy(), base))
+                self.slot_of[index] = (lane, index // lanes)
+            self.lane_runs = [(SEGMENT_BINS * lane, fill[lane]) for lane in range(lanes)]
         self.used_bins = sum(window.bins for _, window, _ in self.entries)
 
     def interval_blocks(self, start, interval):
@@ -214,6 +239,72 @@ class SearchPlan:
         for interval in range(self.config.noncoherent_count):
             blocks.extend(self.interval_blocks(start, interval))
         return blocks
+
+
+def sweep_cycles(plan):
+    """Cycles of one block's sweep and the lane waits in it.
+
+    Each lane issues the bins of its run in order, one a cycle. Two lanes on
+    one bank in a cycle conflict, and the higher lane index waits.
+    """
+    issued = [0] * plan.lanes
+    cycles = 0
+    waited = 0
+    while any(issued[lane] < count for lane, (_, count) in enumerate(plan.lane_runs)):
+        taken = set()
+        for lane, (first, count) in enumerate(plan.lane_runs):
+            if issued[lane] == count:
+                continue
+            bank = bank_of(first + issued[lane])
+            if bank in taken:
+                waited += 1
+            else:
+                taken.add(bank)
+                issued[lane] += 1
+        cycles += 1
+    return cycles, waited
+
+
+def discarded_blocks(plan, start, rate, latency=2, free_latency=1):
+    """Interval blocks that a search drops at a rate.
+
+    Block b fills during core cycles C b to C (b + 1), with C the cycles of a
+    block, and is captured only if one of the two sample buffers is free at
+    its first sample. The core takes a complete block latency cycles after
+    it is complete, or once its sweep before has ended, and frees the buffer
+    free_latency cycles after taking it. A block that completes during a
+    dump, or outside the intervals, is dropped at once. The dump after the
+    last block of an interval reads four bins a cycle.
+    """
+    block_cycles = CYCLES_PER_BLOCK[rate]
+    sweep, _ = sweep_cycles(plan)
+    dump = (BIN_ADDRESSES if plan.config.mode == 0 else plan.used_bins) // 4
+    members = set(plan.all_interval_blocks(start))
+    last_of_interval = {plan.interval_blocks(start, interval)[-1]
+                        for interval in range(plan.config.noncoherent_count)}
+    buffer_free = [0, 0]
+    core_free = 0
+    dump_end = 0
+    discards = set()
+    for block in range(start - 2, plan.last_block(start) + 1):
+        ready = block_cycles * (block + 1) + latency
+        free = [index for index in range(2) if buffer_free[index] <= block_cycles * block]
+        if not free:
+            if block in members:
+                discards.add(block)
+            continue
+        if block not in members or ready < dump_end:
+            if block in members:
+                discards.add(block)
+            buffer_free[free[0]] = ready + free_latency
+            continue
+        take = max(ready, core_free)
+        buffer_free[free[0]] = take + free_latency
+        core_free = take + sweep
+        if block in last_of_interval:
+            dump_end = core_free + dump
+            core_free = dump_end
+    return discards
 
 
 class SearchResult:
@@ -355,8 +446,9 @@ class Correlator:
     START executes.
     """
 
-    def __init__(self, rate="high"):
+    def __init__(self, rate="high", lanes=LANES):
         self.rate = rate
+        self.lanes = lanes
         self.reset()
 
     def reset(self):
@@ -425,11 +517,11 @@ class Correlator:
 
     def _start(self, tag, start, block):
         lead = (start - block) % (1 << 32)
-        if not START_LEAD_MIN <= lead <= START_LEAD_MAX:
+        if not start_lead_blocks(self.lanes) <= lead <= START_LEAD_MAX:
             return [Expected(error_packet(OP_START, tag, ERR_START_BLOCK))]
         if self.config.mode == 1 and all(window.bins == 0 for window in self.windows):
             return [Expected(error_packet(OP_START, tag, ERR_PARAMETER))]
-        self.search = (SearchPlan(self.config, self.windows), start, tag)
+        self.search = (SearchPlan(self.config, self.windows, self.lanes), start, tag)
         self.last_mode = self.config.mode
         self.counters_known = False
         return []
@@ -473,7 +565,7 @@ class Correlator:
             mask0 &= ~0x100
         if not rate_known:
             mask0 &= ~0x200
-        word0 = (BANKS << 24) | (LANES << 16) | (mode << 10) | (rate_ack << 9) | (int(overrun) << 8)
+        word0 = (BANKS << 24) | (self.lanes << 16) | (mode << 10) | (rate_ack << 9) | (int(overrun) << 8)
         if self.busy and armed:
             word0 |= STATE_ARMED
         words = [header(RES_STATUS, tag, 6), word0, 0]

@@ -14,9 +14,9 @@ from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, HOST_
                           SWEEP_HANDOFF, SWEEP_RATE, SWEEP_STATUS, VALID_ALWAYS, VALID_RANDOM,
                           Script)
 from gps_model import (BIN_ADDRESSES, CODE_PHASES, LANES, MASK32, OP_ABORT, OP_START, OP_STATUS,
-                       STATE_DUMPING, STATE_IDLE, STATE_REPORTING, Config, Correlator, Expected,
-                       SearchPlan, Window, abort_words, config_words, header, read_bins_words,
-                       run_search, start_words, status_words, window_words)
+                       OP_WINDOW, STATE_DUMPING, STATE_IDLE, STATE_REPORTING, Config, Correlator,
+                       Expected, SearchPlan, Window, abort_words, config_words, header,
+                       read_bins_words, run_search, start_words, status_words, window_words)
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word, true_bin
 
 COMMAND = "make cases (python3 model/make_cases.py)"
@@ -636,6 +636,28 @@ def host_reset():
     run.read_bins(0, 2048)
     run.drain(run.now + 6)
 
+    # Host reset in a WINDOW packet: after two of its five words, with the
+    # decoder waiting for the third, and after four, with words still in the
+    # FIFO. The partial command is dropped, so the table keeps window 3 and
+    # the next search reports on it unchanged.
+    kept = run.model.windows[3]
+    moved = Window(kept.prn % 32 + 1, (kept.phase + 200) % CODE_PHASES, kept.doppler ^ 0x00800000,
+                   kept.code_rate, 40)
+    moved_words = window_words(run.next_tag(), 3, moved.prn, moved.phase, moved.doppler,
+                               moved.code_rate, moved.bins)
+    run.script.note("host_reset: host_rst_n after 2 words of a WINDOW packet")
+    run.script.send(moved_words[:2])
+    run.wait_ns(500)
+    run.script.reset(RESET_HOST, phase_ps=3500)
+    run.status()
+    run.drain()
+    run.script.note("host_reset: host_rst_n after 4 words of a WINDOW packet")
+    moved_words[0] = header(OP_WINDOW, run.next_tag(), 4)
+    run.script.send(moved_words, wait=False)
+    run.script.reset(RESET_HOST, after_commands=4, phase_ps=500)
+    run.status()
+    run.drain()
+
     # The next search reports in full
     run.at(run.block + 1, 0.3, deadline=True)
     start = run.block + 6
@@ -925,6 +947,26 @@ def saturation():
     run.read_bins(2032, 16)
     run.read_bins(688, 24)
     run.drain()
+
+    # The code 0.2 chip after bin 0 and 0.2 chip before it. The peaks are two
+    # distinct adjacent bins, the second across the end of the code period in
+    # the second search, and the bins after 2045 stay out of the window.
+    run.script.note("saturation: coarse searches with the code 0.2 chip from the wrap")
+    for half_chips, seed, peaks in ((0.4, 93, (0, 1)), (2045.6, 94, (0, 2045))):
+        start = run.block + 7
+        satellite = Satellite(14, code_phase_for(start, half_chips), doppler_hz=-900.0,
+                              code_rate=0.0, amplitude=1.0)
+        source = SignalSource([satellite], noise=1.0, seed=seed)
+        run.configure(Config(coherent_blocks=4, noncoherent_count=2, mode=0, dump_gap_blocks=2,
+                             dump_shift=4), {0: Window(14, 0, doppler_word(-900.0), 0, 0)})
+        run.start(start, source)
+        result = run.finish()
+        assert result.peak_bins[0] == peaks, result.peak_bins
+        assert result.noncoherent[peaks[1]] < result.noncoherent[0] < 65535
+        run.drain(run.search_end)
+        run.read_bins(2040, 8)
+        run.read_bins(0, 8)
+        run.drain()
     return run
 
 

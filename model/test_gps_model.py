@@ -10,9 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gps_model import (COARSE_BINS, COS_TABLE, ERR_LENGTH, ERR_OPCODE, ERR_PARAMETER,
                        ERR_START_BLOCK, ERR_STATE, OP_STATUS, RES_BINS, RES_ERROR, SIN_TABLE,
-                       Config, Correlator, SearchPlan, Window, code_shift, config_words, gold_code,
-                       header, mix, partial_sums, read_bins_words, rotation, run_search,
-                       sample_values, start_words, two_peaks, window_words)
+                       Config, Correlator, SearchPlan, Window, code_shift, config_words,
+                       discarded_blocks, gold_code, header, mix, partial_sums, read_bins_words,
+                       rotation, run_search, sample_values, start_lead_blocks, start_words,
+                       status_words, sweep_cycles, two_peaks, window_slots, window_words)
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word
 
 
@@ -227,6 +228,121 @@ def test_intervals_follow_block_numbers_and_discards():
 
 def plan_windows(plan):
     return windows_with({index: window for index, window, _ in plan.entries})
+
+
+# Lane counts below 8
+
+@pytest.mark.parametrize("lanes, slots, lead", [(8, 2, 5), (7, 3, 7), (6, 3, 7)])
+def test_slots_and_start_lead_follow_the_lane_count(lanes, slots, lead):
+    assert window_slots(lanes) == slots
+    assert start_lead_blocks(lanes) == lead
+
+
+@pytest.mark.parametrize("lanes", [6, 7])
+def test_every_window_has_a_slot_below_eight_lanes(lanes):
+    plan = SearchPlan(Config(mode=1), [Window(1, 0, 0, 0, 60) for _ in range(16)], lanes)
+    assert len(plan.entries) == 16
+    assert plan.slot_of == {index: (index % lanes, index // lanes) for index in range(16)}
+    assert max(slot for _, slot in plan.slot_of.values()) == plan.slots - 1
+
+    # Each lane's windows lie one after another from the start of its segment
+    for lane, (first, count) in enumerate(plan.lane_runs):
+        bases = sorted(base for index, _, base in plan.entries if index % lanes == lane)
+        assert first == 256 * lane and bases == list(range(first, first + count, 60))
+        assert count == 60 * len(bases) <= 256
+
+
+@pytest.mark.parametrize("lanes, longest, fits", [(8, 256, True), (7, 293, True), (6, 341, False)])
+def test_coarse_sweep_by_lane_count(lanes, longest, fits):
+    plan = SearchPlan(Config(mode=0), [Window() for _ in range(16)], lanes)
+    bins = [first + bin for first, count in plan.lane_runs for bin in range(count)]
+    assert bins == list(range(COARSE_BINS))
+    assert max(count for _, count in plan.lane_runs) == longest
+    cycles, waited = sweep_cycles(plan)
+    assert (cycles <= 320) == fits
+    assert (waited == 0) == (lanes == 8)
+    assert cycles == longest + waited if lanes == 8 else cycles > longest
+
+
+def test_full_fine_sweep_by_lane_count():
+    windows = [Window(1, 0, 0, 0, 60) for _ in range(16)]
+    sweeps = {lanes: sweep_cycles(SearchPlan(Config(mode=1), windows, lanes))
+              for lanes in (6, 7, 8)}
+    assert sweeps == {6: (180, 0), 7: (180, 0), 8: (120, 0)}
+
+
+# Discards stated for each lane count, on searches of 32-block intervals
+@pytest.mark.parametrize("mode, rate, discarding", [
+    (0, "high", {6}),
+    (0, "low", {6, 7, 8}),
+    (1, "high", set()),
+    (1, "low", {6, 7}),
+])
+def test_searches_that_discard_below_eight_lanes(mode, rate, discarding):
+    config = Config(coherent_blocks=32, noncoherent_count=2, mode=mode, dump_gap_blocks=2)
+    windows = [Window(1, 0, 0, 0, 60) for _ in range(16)]
+    for lanes in (6, 7, 8):
+        plan = SearchPlan(config, windows, lanes)
+        assert bool(discarded_blocks(plan, 10, rate)) == (lanes in discarding), lanes
+
+
+def test_coarse_search_at_low_rate_correlates_three_blocks_then_one_in_two():
+    config = Config(coherent_blocks=32, noncoherent_count=1, mode=0)
+    plan = SearchPlan(config, [Window() for _ in range(16)])
+    discards = discarded_blocks(plan, 10, "low")
+    kept = [block for block in range(10, 42) if block not in discards]
+    assert kept[:4] == [10, 11, 12, 14]
+    assert all(later - earlier == 2 for earlier, later in zip(kept[2:], kept[3:]))
+
+
+def test_six_lane_coarse_search_at_high_rate_shows_its_discards():
+    start = 10
+    source = SignalSource([Satellite(12, 64 * start - 8 * 900.4, amplitude=0.8)], noise=1.0,
+                          seed=12)
+    config = Config(coherent_blocks=32, noncoherent_count=1, mode=0, dump_shift=8)
+    plan = SearchPlan(config, [Window(12, 0, 0, 0, 0) for _ in range(16)], 6)
+    discards = discarded_blocks(plan, start, "high")
+    result = run_search(plan, start, source.blocks(start, 32), discards)
+    assert result.discarded == len(discards) > 0 and result.overrun
+    assert result.issued == (32 - len(discards)) * COARSE_BINS
+    assert result.peak_bins[0] == (900, 901)
+
+
+def test_peaks_do_not_depend_on_the_lane_count():
+    start = 8
+    satellites = [Satellite(5, 64 * start - 8 * 310.3, doppler_hz=700.0, amplitude=1.0),
+                  Satellite(17, 64 * start - 8 * 1502.6, doppler_hz=-1900.0, amplitude=1.0)]
+    source = SignalSource(satellites, noise=1.0, seed=14)
+    windows = windows_with({index: Window(satellites[index % 2].prn,
+                                          (300 if index % 2 == 0 else 1490) + index,
+                                          doppler_word(satellites[index % 2].doppler_hz), 0,
+                                          12 + 4 * (index % 3))
+                            for index in range(16)})
+    config = Config(coherent_blocks=2, noncoherent_count=2, mode=1, dump_shift=2)
+    results = {}
+    for lanes in (6, 7, 8):
+        plan = SearchPlan(config, windows, lanes)
+        assert not discarded_blocks(plan, start, "high")
+        results[lanes] = (run_search(plan, start, source.blocks(start, 6)), plan)
+    packets = {lanes: result.packets for lanes, (result, _) in results.items()}
+    assert packets[6] == packets[7] == packets[8]
+
+    # Window 7 follows window 1 (16 bins) in lane 1 at 6 lanes, window 0
+    # (12 bins) in lane 0 at 7, and starts lane 7 at 8
+    bases = {lanes: dict((index, base) for index, _, base in plan.entries)
+             for lanes, (_, plan) in results.items()}
+    assert (bases[6][7], bases[7][7], bases[8][7]) == (256 + 16, 12, 7 * 256)
+
+
+def test_status_and_start_lead_at_six_lanes():
+    model = Correlator(lanes=6)
+    assert (model.command(status_words(1))[0].words[1] >> 16) & 0xFF == 6
+    model.command(config_words(2, 1, 1, 1, 2, 0))
+    model.command(window_words(3, 13, 7, 10, 0, 0, 8))
+    packets = model.command(start_words(4, 106), block=100)
+    assert packets[0].words[1] & 0xFF == ERR_START_BLOCK
+    assert model.command(start_words(5, 107), block=100) == []
+    assert model.search[0].slot_of == {13: (1, 2)}
 
 
 # Commands

@@ -1,9 +1,10 @@
 gatesim_verilator: the testbench on the routed netlist in Verilator with the kit's cell models
 ==============================================================================================
 
-The two bench changes below were tried in a scratch copy of the bench only.
-They are not applied in release 1.0, whose bench is the one that run
-signoff_02 judged, so the failures stay open there.
+The two bench changes proposed below were first tried in a scratch copy of
+the bench. They are now in the testbench, and section After the bench fixes
+gives the runs on it. Release 1.0 has the bench without them, which is the
+one that run signoff_02 judged.
 
 
 The routed netlist of the layout of record (commit 32acb2c) was run in
@@ -197,18 +198,97 @@ unexpected packet at 542.445 ns, and 120 of 120 with the start-up phase. In
 the project's simulator the RTL of 9b331d6 and the routed netlist pass all
 twelve runs before and after the fixes (seed 1).
 
+After the bench fixes
+---------------------
+
+Both fixes are now in the testbench. The SRAM model takes its inputs through
+clocking blocks with ``#1step`` input skew, and every run starts with 1 us in
+which both resets are high, every clock runs and ``rate_sel`` is high, with
+``$assertoff``. Then both resets are asserted, the case file's rate and PLL
+state are applied, and the assertions are switched back on. The bench has
+also gained two cases since the runs above: a host reset in a ``WINDOW``
+packet (``host_reset``) and coarse searches with the code 0.2 chip from the
+end of the code period (``saturation``).
+
+The netlists are those of the release build of a5528bb (run signoff_02),
+whose RTL is the present one. They were built with the command above on 4
+threads, which took 183 s for the routed and 185 s for the synthesized
+netlist, and 10 s for the RTL. Runs that pass, of all runs, with
+``+verilator+rand+reset+2``:
+
+=====================================  ===========  ============  =======================
+Design                                 Seeds        Before        After the fixes
+=====================================  ===========  ============  =======================
+Routed netlist, kit models             1 to 3       0 of 36       36 of 36
+Routed netlist, kit models             4 to 10      not run       84 of 84
+Synthesized netlist, kit models        1 to 3       0 of 12       0 of 36
+                                                    (seed 1)
+Synthesized netlist, flip-flop         1 to 3       not run       36 of 36
+primitives with non-blocking updates
+RTL                                    1 to 10      70 of 120     120 of 120
+RTL                                    11 to 40     234 of 360    360 of 360
+=====================================  ===========  ============  =======================
+
+A routed-netlist run took 7 to 47 s, except ``+test=errors`` at 265 to 282 s,
+and the 120 runs of seeds 1 to 10 took 81 minutes of CPU time. An RTL run
+took 0.1 to 7 s. The project's simulator passes all twelve runs on the RTL, the
+routed and the synthesized netlist (seed 1).
+
+Sign-off on the changed bench, with its own commands::
+
+   signoff run signoff/gps_correlator.toml --only lock,design,bench -j 4 --out build/bench_a
+   PASS  bench        18 of 18 items passed, 15 s
+   signoff run signoff/gps_correlator.toml --only gatesim -D build=/var/cache/gps_correlator/rel/build -j 3 --out build/gatesim_a
+   PASS  gatesim      24 of 24 items passed, 368 s
+   signoff run signoff/gps_correlator.toml --only mutants -j 3 --out build/mutants_a
+   PASS  mutants      2 of 2 items passed, 290 s
+   pass all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   pass control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   signoff run signoff/gps_correlator.toml --only coverage -j 1 --out build/coverage_a
+   pass lines 99.632 % (at least 90), 1354 of 1359 covered
+   pass branches 98.476 % (at least 90), 517 of 525 covered
+
+Gate simulation passes every run on both netlists from the three random
+starts and from all ones, and the mutant figures and the two survivors are
+those of run signoff_02. Coverage is the same as with the bench of the last
+commit before the fixes, with the same uncovered lines and branches, so the
+start-up phase adds nothing to it. The sustained and idle time figures move
+1 us later (sustained from 28,964 ns to 115,544 ns, idle from 9,414 ns to
+48,514 ns).
+
+The synthesized netlist still fails
+-----------------------------------
+
+With both fixes, the synthesized netlist fails every run in Verilator with
+the kit's models, at seeds 1 to 3, and every run stops within 11 s. The
+block number in ``STATUS`` stays 0 while the front end counts blocks::
+
+   error at 39350.603 ns: STATUS block number 0, the front end was at 9 to 9
+   error at 115486.132 ns: packet 81750002 word 1 is 00434435, the model 004cb4cc (mask ffffffff)
+
+With the four flip-flop primitives of the kit (``udp_dff$P``, ``$PR``,
+``$PS`` and ``$NSR``) replaced by modules with non-blocking updates, the same
+netlist passes 36 of 36 runs. The failure is therefore the same ordering of
+the primitives as above, now between kit flip-flops inside the netlist,
+which the bench cannot reach. We have not traced it to a register. A likely
+place is a flop behind a clock gate or the clock switch's gates. Without a
+clock tree it is clocked a gate later than the flops on the ungated branch
+that feed it, and with blocking updates it can then take their new values.
+The routed netlist has buffers on every branch and passes. The
+sign-off's gate simulation, whose cell models come from Liberty, and the
+project's simulator both pass on this netlist, so the failure stays as a
+limit of Verilator with the kit's models and not of the design.
+
 Not checked
 -----------
 
-- Sign-off's bench, gate simulation, coverage and mutant checks were not
-  run on the changed testbench. The start-up phase runs the design from a
-  random state for 1 us with its results ignored, and that activity can add
-  to the coverage figures. The sustained and idle time figures move 1 us
-  later.
+- The project's own checks that use the bench (``make idle-power``) were
+  not run on the changed bench.
 - Icarus Verilog 13 does not accept clocking blocks, so the changed SRAM
   model no longer compiles there. Icarus was not run on this netlist. In a
   small test without delays it had a race of its own, where a register
   clocked through two buffers took the flip-flop's new value.
-- Only the netlist of 32acb2c was run at gate level, and only seeds 1 to 10.
-- The two assertions in the RTL have no reset condition. They now hold
-  because the start-up phase clears the state first.
+- Before the fixes only the netlist of 32acb2c was run at gate level, and
+  after them only the netlists of a5528bb.
+- The two assertions in the RTL have no reset condition. They are off in
+  the start-up phase and hold once the resets have cleared the state.
