@@ -17,8 +17,10 @@ module rate_switch_tb;
 
   // A core_clk pulse belongs to the source clock whose high time it has,
   // and that clock must have risen at most this long before the pulse, to
-  // leave room for gate delays in a netlist run
-  localparam real SOURCE_WINDOW_NS = 2.0;
+  // leave room for gate delays in a netlist run. The pll_clk path from the
+  // pin to the switch output takes 2.07 ns at the slow corner, and the
+  // window stays well under the shortest half period.
+  localparam real SOURCE_WINDOW_NS = 4.0;
   localparam real SETTLE_TIMEOUT_NS = 5000.0;
 
   logic        fe_clk = 1'b0;
