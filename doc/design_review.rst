@@ -132,9 +132,9 @@ First review
        clock pins face the centre, and the tree below the root gates is
        budgeted at 1.8 ns.
      - Skew and insertion check after the clock tree, in both rate modes
-       (``make check-clocks``). It still fails: the layout of record
-       measures 3.85 ns, since the tree below the bank gate takes about
-       2.4 ns.
+       (``make check-clocks``). The release layout (run signoff_03)
+       measures 3.48 ns in ``high_rate`` and 3.36 ns in ``low_rate``, after
+       the closure changes below.
 
 Second review
 -------------
@@ -169,7 +169,9 @@ Second review
      - The core copy of the host reset is a synchronous core reset, and the
        synchronized write pointer is delayed by two more core cycles.
      - ``+test=both_resets +seed=1`` and ``+seed=2`` (reset in each cycle of
-       a crossing) and ``+test=host_reset``.
+       a crossing) and ``+test=host_reset``. ``make sync-delay`` runs them
+       with random synchronizer delays and a FIFO monitor; only it shows the
+       case, which never reaches the ports.
    * - 4
      - During scan shift a functional clock can reach ``core_clk`` (with
        ``fe_clk`` running and a 1 shifting through the fe enable flop), and
@@ -445,7 +447,8 @@ Closure findings
 
 The layout of record before closure (signoff_01) passed the sign-off command
 but missed the core_clk insertion limit, and its rate-switch pulse width was
-checked only without delays. The closure work found the causes below. Each
+checked only without delays. The closure work for releases 1.0 (rows 1 to
+6) and 1.1 (rows 7 and 8) found the causes below. Each
 row names the change and the check that now covers it.
 
 .. list-table::
@@ -471,8 +474,8 @@ row names the change and the check that now covers it.
        the narrowest low pulse was 5.79 ns.
      - Two levels of NAND gates: 0.36 ns, and 7 ps of stretch left.
      - ``make rate-switch-ss`` and ``rate-switch-ff`` on the routed netlist
-       with SDF delays. They still fail by 7 ps (ss, low pulse) and 13 ps
-       (ff, high pulse), which is listed as open.
+       with SDF delays. They failed by 7 ps (ss, low pulse) and 13 ps (ff,
+       high pulse), and row 7 took the next step.
    * - 3
      - The flow's own extraction, with the nominal rules, put the slow
        corner's clock arrivals up to 0.26 ns earlier than the maximum rules
@@ -490,10 +493,33 @@ row names the change and the check that now covers it.
        outside the repository. As a simulation-only option of the
        synchronizer wrapper it broke sign-off's design check, which allows
        no system task and no synthesis switch in the RTL.
-     - Taken out of the wrapper again.
-     - None: open.
+     - Taken out of the wrapper again. A simulation model of the wrapper
+       in the tests takes a change one cycle late at random, and a monitor
+       bound into both FIFOs flags a slot loaded without a new word.
+     - ``make sync-delay`` (own check, in CI): the host-reset and
+       both-reset runs over 100 seeds each. It fails every host-reset seed
+       with the case 3 fix removed.
    * - 6
      - Timing misses that routing leaves had no scripted repair.
      - An ECO stage on the routed design repairs setup, hold and limits at
        both corners with extracted parasitics, and reports its changes.
      - ``build/eco/eco.txt`` of each run.
+   * - 7
+     - The tree builder's path from the ``pll_clk`` pin to the switch gate
+       set most of the pulse-width miss, and moved between layouts by -57
+       to +24 ps.
+     - A designed chain of inverters from the pin to the gate, built after
+       the clock tree, with end stages and switch gates sized at both
+       corners (run rate_switch_timed, third attempt).
+     - ``make rate-switch-ss`` and ``rate-switch-ff``: 6.1040 ns and
+       6.1070 ns against 6.1095 ns, still open and listed. The rest is the
+       constraints' pin driver and routing.
+   * - 8
+     - The ECO's report read setup falling from +1.72 to +0.86 ns while it
+       repaired hold. Its "before" figures had been read without wires; with
+       each corner's extraction the design met setup and hold before the
+       ECO, and the ECO moved neither. Its cells came from the router's own
+       repair of coupling into SRAM and reset pins, which no limit asks for.
+     - The ECO uses OpenROAD's commands, each corner's own extraction
+       through SPEF, and routes only the nets that it changed (run eco_01).
+     - ``build/eco/eco.txt``, and ``make portable`` in CI for the commands.

@@ -106,11 +106,14 @@ asynchronous, so the chip's power control must synchronize ``rate_ack``
 before it reads it. A switch settles within 4 cycles of the outgoing clock
 and 4 of the incoming one, at most 171 ns, and no ``core_clk`` pulse is
 narrower than 6.11 ns (*Interface*, section Rate switch). In run
-``signoff_02`` the rate-switch check made 600 switches on the routed netlist.
-Without delays they settled within 141.9 ns, and the narrowest pulse was
-6.1095 ns. With the SDF delays of the slow and the fast corner they settled
-within 143.1 ns, but the narrowest pulse was 6.1026 ns (low, ss) and
-6.0964 ns (high, ff), 7 and 13 ps short of the limit. That miss is open.
+``signoff_03`` the rate-switch check made 600 switches on the routed netlist.
+Without delays the narrowest pulse was 6.1095 ns. With the SDF delays of the
+slow and the fast corner the narrowest pulse was 6.1040 ns (ss) and
+6.1070 ns (ff), 5.5 and 2.5 ps short of the limit. That miss is open. Part
+of it is the pin driver that the constraints assume (``buf_2``), which
+passes the rising edge of ``pll_clk`` 19 ps (ss) and 11 ps (ff) later than
+the falling one, so a chip clock buffer with more even edges narrows the
+pulses less.
 
 To go to low rate:
 
@@ -209,7 +212,7 @@ the only test mode that is timed and signed off, and its slack as the
 hand-off views give it is in section Hand-off views. The shift constraints
 hold ``scan_en`` at 1, so its change between shift and capture is timed
 only in the layout flow's constraints, and capture itself is not timed. In
-run ``signoff_02`` the scan flush check shifted a pattern through all 16
+run ``signoff_03`` the scan flush check shifted a pattern through all 16
 chains with the functional clocks running.
 
 Power

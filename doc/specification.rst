@@ -586,6 +586,27 @@ and no functional edge can reach it during shift. The fe, host and PLL-side
 registers get ``scan_clk`` through their own ``test_mode`` muxes, and all
 registers shift on ``scan_clk``.
 
+A ``core_clk`` pulse may be no narrower than half the high-rate period, and
+with an even ``pll_clk`` that leaves no room for any difference between the
+delays of the rising and the falling edge on the way to the combining gate.
+The 1,213 um from the ``pll_clk`` pin to its gate is therefore not left to the
+tree builder. The flow builds it after the clock tree as a chain of 12
+inverters 101 um apart, along the south strip, up the channel between banks
+5 and 4 and on to the gate. Each pair of equal stages passes one rising and
+one falling input with the same slews, so the pair adds almost no
+difference. The first stage (``inv_1``) is sized against the constraints'
+pin driver, the ten inner stages are ``inv_4``, whose input matches the
+gate's clock pin, and the last stage (``inv_2``), the gate (``nand3b_2``)
+and the combining gate (``nand3_2``) were sized with the timer at both
+corners. The other ``pll_clk`` sinks, the PLL-side switch flops behind their
+scan mux, hang on a ``clkbuf_1`` beside the pin, and the tree builder
+balances that branch. Chain, gates and branch buffer are ``dont_touch``.
+The chain takes 1.46 ns at ss, which is outside the insertion budget, and its
+enable flops clock after the gate's clock pin, so the gate's clock-gating
+checks keep over 1 ns at both corners. The release layout comes within
+5.5 ps (ss) and 2.5 ps (ff) of the pulse-width limit with delays, which
+stands as a listed miss.
+
 The core tree starts at the combining gate at the core centre. The root
 clock gates (bank, dump, sweep, table, lanes) sit beside it in the clock
 root region, so each gated branch starts there. Below them the tree builder
@@ -597,20 +618,21 @@ centre. The budget is counted from the switch inputs to the latest register
 or SRAM clock pin at ss_100C_1v60, with 5% OCV and the slow corner's
 extraction (maximum RC rules):
 
-=================================================  ============  =============
-Part                                               Budget        signoff_02
-=================================================  ============  =============
-Switch output stage (two NAND levels)              0.4 ns        0.36 ns
-Root clock gate                                    0.4 ns        0.33 ns
-Trunk to the banks (three to four levels)          1.3 ns        1.44 ns
-Branch and leaf levels, with balancing             1.0 ns        1.26 ns
-Total                                              3.1 ns        3.39 ns
+=================================================  ============  =============  =============
+Part                                               Budget        signoff_02     signoff_03
+=================================================  ============  =============  =============
+Switch output stage (two NAND levels)              0.4 ns        0.36 ns        0.42 ns
+Root clock gate                                    0.4 ns        0.33 ns        0.34 ns
+Trunk to the banks (three to four levels)          1.3 ns        1.44 ns        1.45 ns
+Branch and leaf levels, with balancing             1.0 ns        1.26 ns        1.27 ns
+Total                                              3.1 ns        3.39 ns        3.48 ns
 Limit, in both rate modes                          3.5 ns
-=================================================  ============  =============
+=================================================  ============  =============  =============
 
 The tree builder adds two padding cells on the longest branch (0.44 ns and
 0.43 ns on under 70 um of wire), so the trunk and branch parts come out over
-their budget and the margin is 0.11 ns. A tree built by script from the root
+their budget. The smaller switch gates of release 1.1 (below) cost 0.06 ns,
+and the margin is now 0.02 ns in ``high_rate`` and 0.14 ns in ``low_rate``. A tree built by script from the root
 gates down was tried and was slower (run clock_tree_01): a ``clkbuf_16``
 takes 0.4 ns into 0.2 pF at the slow corner, twice an inverter, and a
 buffer driving a long star-connected trunk took up to 0.9 ns.

@@ -183,6 +183,9 @@ Target                                    What it checks
 ``make rate-switch-ff``                   the fast corner
 ``make reset-x``                          No control output unknown after both resets at their minimum
                                           length, in the four-state simulator
+``make sync-delay``                       The host-reset and both-reset runs with every bit synchronizer
+                                          taking a change one cycle late at random, over 100 seeds, and no
+                                          FIFO loading a slot that holds no new word
 ``make scan-flush``                       A pattern through all 16 chains of the stitched netlist, with
                                           ``fe_clk`` and ``pll_clk`` toggling during shift
 ``make idle-power``                       Idle standard-cell power at most 15% of the workload's, from the
@@ -196,7 +199,58 @@ Target                                    What it checks
 ``make equivalence``                      The placed netlist proved equal to the RTL
 ``make equivalence-rtl``                  The RTL proved equal to that of an earlier commit, for changes
                                           that must not change behaviour
+``make portable``                         Every Tcl command and option of the layout and report scripts
+                                          is one of OpenROAD's
 ========================================  =============================================================
+
+Every project check passes on the release layout (run signoff_03) except
+``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest pulses are
+6.1040 ns at ss and 6.1070 ns at ff against 6.1095 ns, a miss listed in
+``signoff/pending`` with the three designs of the switch path that were tried
+(run rate_switch_timed).
+
+Gate-level runs in Verilator
+----------------------------
+
+Sign-off runs the bench on the RTL and on both netlists. The bench was also
+run on the netlists in Verilator with the kit's own cell models (run
+gatesim_verilator). With the SRAM model sampling its inputs as they were
+before the clock edge, and a 1 us start-up with every clock running before
+the resets, the routed netlist passes all twelve runs for seeds 1 to 10 (120
+of 120) and the RTL 480 of 480 runs for seeds 1 to 40. The synthesized
+netlist still fails all 36 runs of seeds 1 to 3, and passes all 36 with the
+kit's flip-flop primitives rewritten to update their state with non-blocking
+assignments, which points to the same ordering hazard between flops inside
+the netlist, where the bench cannot reach it. That miss is listed and not
+traced to a register.
+
+Random synchronizer delay
+-------------------------
+
+In the RTL every synchronizer takes exactly two edges, so a FIFO pointer and
+the flag that travels beside it always arrive in the same cycle. A real first
+stage can go metastable, resolve to the old value and pass the change one
+cycle later. ``make sync-delay`` compiles the RTL with a simulation model of
+the bit synchronizer in place of the wrapper (``tests/sync_bit_random.sv``).
+Each change that comes less than 6 ns before a sampling edge, just under half
+the ``pll_clk`` period, is taken one cycle late with a probability of one
+half, drawn from the simulator seed, so a Gray pointer bit can be late only if
+it changed last. A monitor bound into both FIFOs (``tests/fifo_word_check.sv``)
+fails a run in which a slot reaches the output without having been written
+since it was last read. The check runs ``+test=host_reset`` and
+``+test=both_resets`` with bench seeds 1 and 2, each with simulator seeds 1 to
+100. All 300 runs pass on the RTL, with 130,590 of 772,613 synchronizer
+changes taken late, in about 90 s on two cores, and CI runs it.
+
+With the two extra cycles on the synchronized write pointer removed (second
+review, row 3), ``+test=host_reset`` fails with every seed, with one to eleven
+stale loads in the command FIFO per run. The bench's own checks pass on that
+RTL, with random or fixed delays, because the stale word never reaches the
+ports: the cleared pointer arrives at most one cycle before the core copy of
+the host reset, the word waits a cycle in the first-word register, and the
+decoder, by then in its synchronous reset, needs five cycles to execute a
+command. The monitor is therefore what makes the check see the case. The
+release of ``reset_sync`` is not modelled with a random delay.
 
 Reset rules and their cases
 ---------------------------
@@ -259,8 +313,8 @@ replaces those that it proves equivalent. With the present bench, 28 of 30 and
 test-mode phase). The late coarse peak scan (the scan constant 512 read as
 520) is caught by the ``PEAKS`` bound in ``+test=workload``, since its
 ``PEAKS`` come 8 core cycles late. The RTL was also run with every bit
-synchronizer taking a change one cycle late at random, a simulation option
-that has since been taken out of the RTL. Over 15 such draws the least margin
+synchronizer taking a change one cycle late at random, then a simulation
+option of the RTL and now the model of ``make sync-delay``. Over 15 such draws the least margin
 to the bound was 13.6 ns at high rate, and the late mutant exceeds the bound
 by 16.5 ns or more. A core clock on the inverted ``scan_clk`` is caught by the
 test-mode phase. A lane's seek flag cleared in the first cycle of its seek

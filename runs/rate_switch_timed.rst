@@ -175,8 +175,14 @@ Chain with sized ends (this release)   **6.1040 ns**    **6.1070 ns**    3.48 ns
 =====================================  ===============  ===============  ===============
 
 Each line is 600 switches a corner (``make rate-switch-ss`` and
-``rate-switch-ff``). Settling stayed at 3 outgoing and 4 incoming cycles at
-most. The chain's path is 1.46 ns at ss against 0.59 ns before, which lies
+``rate-switch-ff``). At ss the chain's path from the pin to the switch output
+takes 2.07 ns, longer than the bench's 2 ns window from a source edge to
+its ``core_clk`` pulse, so the first ss runs of the chain took every PLL
+pulse for one without a source edge and could not count the switches to
+high rate (148,081 errors besides the pulse width). The window is now 4 ns,
+well under the shortest half period. With it, settling at ss is at most
+141.4 ns with 3 outgoing and 4 incoming cycles, and at ff 142.8 ns with 3
+and 4. The chain's path is 1.46 ns at ss against 0.59 ns before, which lies
 outside the insertion budget, counted from the switch inputs. The weaker
 gates (``nand3b_2`` and ``nand3_2`` against ``nand3b_4`` and ``nand3_4``)
 add 0.06 ns to it, so the margin to 3.5 ns fell to 0.02 ns in ``high_rate``.

@@ -30,7 +30,10 @@ The own checks::
 
 The ECO stage found hold misses of -0.039 ns (ss) and -0.059 ns (ff) with
 the slow corner's extraction, added 146 cells and resized 15; setup at ss
-went from +1.72 to +0.86 ns in its own reading.
+went from +1.72 to +0.86 ns in its own reading. Run eco_01 later showed
+that its "before" reading saw no wires: with each corner's extraction the
+routed design met setup (+0.86 ns) and hold (+0.10 ns) before the ECO, and
+the ECO moved neither.
 
 =========================  ==============  ==============
 Figure                     signoff_01      signoff_02
