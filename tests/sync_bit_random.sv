@@ -41,31 +41,20 @@ module sync_bit #(
     first = late ? stages[0] : data;
   endtask
 
-  if (FALLING) begin : g_falling
-    always_ff @(negedge clock or negedge reset_n) begin
-      logic first;
-      logic late;
-      if (!reset_n) begin
-        stages <= '0;
-        held <= 1'b0;
-      end else begin
-        sample(first, late);
-        stages <= {stages[STAGES-2:0], first};
-        held <= late;
-      end
-    end
-  end else begin : g_rising
-    always_ff @(posedge clock or negedge reset_n) begin
-      logic first;
-      logic late;
-      if (!reset_n) begin
-        stages <= '0;
-        held <= 1'b0;
-      end else begin
-        sample(first, late);
-        stages <= {stages[STAGES-2:0], first};
-        held <= late;
-      end
+  // The falling-edge form samples on the inverted clock
+  logic sample_clock;
+  assign sample_clock = FALLING ? ~clock : clock;
+
+  always_ff @(posedge sample_clock or negedge reset_n) begin
+    logic first;
+    logic late;
+    if (!reset_n) begin
+      stages <= '0;
+      held <= 1'b0;
+    end else begin
+      sample(first, late);
+      stages <= {stages[STAGES-2:0], first};
+      held <= late;
     end
   end
 
