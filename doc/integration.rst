@@ -228,7 +228,7 @@ straps across the full width of the block, where the chip's grid joins it.
 The specification allows 3% static IR drop per rail, with each SRAM at
 4 mW. The drop counts from the chip's supply to the rails of the cells, so
 the chip's grid and the block share it, because their drops add. In run
-``signoff_02`` the sign-off measured 0.037% on ``VDD`` and 0.041% on ``VSS``
+``signoff_03`` the sign-off measured 0.037% on ``VDD`` and 0.041% on ``VSS``
 inside the block, with the grid fed at every met5 strap of each rail. The
 chip's grid may therefore drop up to 2.95% per rail (53 mV) from its supply
 to the straps, provided it joins every strap. A chip grid that joins fewer

@@ -64,7 +64,7 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - not routed
      - see record
    * - `rate_switch_timed <rate_switch_timed.rst>`_
-     - a5528bb
+     - a5528bb, a05f93b
      - timed rate-switch simulation
      - +0.86 (low_rate +3.21, scan_shift +6.63)
      - 0
@@ -81,8 +81,26 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 626,516
-   * - `power <power.rst>`_
+   * - `eco_01 <eco_01.rst>`_
      - a5528bb
+     - ECO stage read again with each corner's extraction
+     - +0.86 (low_rate +3.21, scan_shift +6.63), before and after the ECO
+     - 0
+     - +0.104
+     - 0
+     - not measured
+     - not measured
+   * - `signoff_03 <signoff_03.rst>`_
+     - a05f93b
+     - whole sign-off from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +0.87 (low_rate +3.12, scan_shift +6.33)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 627,820
+   * - `power <power.rst>`_
+     - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
      - n/a
      - n/a
@@ -91,7 +109,7 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
    * - `gatesim_verilator <gatesim_verilator.rst>`_
-     - 32acb2c
+     - 32acb2c, a5528bb
      - testbench on the routed netlist in Verilator with the kit's cell models
      - n/a
      - n/a
@@ -100,6 +118,6 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of ``signoff_02``, written by the
+``signoff.csv`` holds the main figures of ``signoff_03``, written by the
 sign-off command's ``--record`` run; the command's record check compares
 later runs with it.
