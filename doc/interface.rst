@@ -315,6 +315,10 @@ Word   Bits     Field
 0      8        overrun, set during the search or the last one
 0      9        ``rate_ack`` as seen by the core
 0      10       mode of the search or of the last one, 1 fine time
+0      11       coherent saturation, set during the search or the last one
+                (release 1.2; reads 0 in release 1.1)
+0      12       noncoherent saturation, set during the search or the last
+                one (release 1.2; reads 0 in release 1.1)
 0      23:16    ``LANES``
 0      31:24    number of coherent banks, 8
 1      31:0     current block number
@@ -328,6 +332,26 @@ Word   Bits     Field
 Counters and flags clear when a ``START`` is accepted and hold after the search
 ends. Counters wrap at their width, so on a search long enough to wrap them the
 issued count holds modulo 2^32. In idle, words 2 to 5 describe the last search.
+
+The two saturation flags tell the software that the results of a search were
+clipped, so that it can lower the gain or raise ``dump_shift`` and search
+again. Bit 11 is set when a read-modify-write of a coherent sum clipped ``CI``
+or ``CQ`` at -32768 or 32767 in any bin of the search. The first correlated
+block of an interval writes without adding and never sets it, and the dump's
+reads of the coherent sums never do. Bit 12 is set when the dump of a used bin
+clipped its power ``P`` or its noncoherent sum ``N`` at 65535. A result that
+reaches a limit exactly (``P = 65535`` from ``(CI^2 + CQ^2) >> dump_shift =
+65535``, say) is not a clip. Bins 2046 and 2047, and the bins of an interval
+with no correlated block, dump as zero and never set bit 12.
+
+Like the overrun flag, both are cleared when a ``START`` is accepted, and hold
+after the search ends and after an ``ABORT``. A clip is never carried into the
+next search, and the clip of a search's last coherent write or last dump
+group is never lost. They live in the core domain, so a core reset clears
+them and a host reset alone leaves them as they are. Writes and dump words in
+flight when an ``ABORT`` is accepted may still complete and set a flag, so
+after an ``ABORT`` the flags are known where the search had clipped before it,
+or where it could not clip at all.
 
 ``BINS`` (0x86, length ``n / 2``): word ``i`` holds the noncoherent sum of bin
 ``b0 + 2i`` in bits 15:0 and of bin ``b0 + 2i + 1`` in bits 31:16.
