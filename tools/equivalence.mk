@@ -4,20 +4,22 @@ EQUIVALENCE_CHECKER := eqcheck
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 EQUIVALENCE_DB ?= $(PLACE_DIR)/gps_correlator.odb
 EQUIVALENCE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
+EQUIVALENCE_RTL ?= $(RTL_FILES)
+EQUIVALENCE_NEEDS ?= place
 
 # Liberty list of the job, as copies in its input folder
 equivalence_comma := ,
 EQUIVALENCE_LIBERTY = $(subst .lib ,.lib$(equivalence_comma) ,$(addprefix in/,$(notdir $(EQUIVALENCE_LIBS))))
 
 .PHONY: equivalence
-equivalence: place
+equivalence: $(EQUIVALENCE_NEEDS)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 
 # Reference from the RTL, without the scan outputs that the netlist copy lacks
 	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	  --remove-port scan_out --threads $(THREADS) \
 	  --findings $(EQUIVALENCE_DIR)/in/reference.findings \
-	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 
 # Placed netlist and the copy that is checked
 	PLACE_DB=$(EQUIVALENCE_DB) PLACED_NETLIST=$(EQUIVALENCE_DIR)/gps_correlator.v \
