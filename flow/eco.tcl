@@ -63,9 +63,59 @@ source [file join [file dirname [info script]] global_route.tcl]
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# On a frozen layout only new and resized cells may move
+set locked {}
+if {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set places {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# A start cell that its new size would move keeps its old size and place
+if {[llength $locked] > 0} {
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
+        && [$inst getLocation] ne [dict get $places $name]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+      $inst setLocation {*}[dict get $places $name]
+      incr reverted
+    }
+  }
+  puts "ECO: $reverted resized start cells kept their size, since the new one would move them"
+
+  # Every start cell is then held while the new ones make room again
+  if {$reverted > 0} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 check_placement -verbose
 
 # What changed

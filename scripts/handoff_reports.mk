@@ -4,6 +4,10 @@
 
 HANDOFF_REPORTS ?= $(BUILD)/reports
 
+# The layout that the reports describe, by the stamps of its last stages
+FINAL_REPORT_STAMP ?= $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+LAYOUT_STAMP ?= $(STAMPS)/eco.$(ECO_HASH)
+
 .PHONY: power-reports clock-latency scan-chains handoff-tables doc-tables
 
 # make signoff runs these with the own checks, so that a failure is counted
@@ -17,30 +21,33 @@ POWER_WINDOWS = idle sustained
 ACTIVITY_TEST_idle = idle
 ACTIVITY_TEST_sustained = workload
 
-$(POWER_WINDOWS:%=$(CHECKS_DIR)/power/%.vcd): $(CHECKS_DIR)/power/%.vcd: $(POWER_NETLIST) $(ACTIVITY_BENCH) $(SIM_SRAMS) $(wildcard tests/cases/*.hex)
+$(POWER_WINDOWS:%=$(CHECKS_DIR)/power/%.vcd): $(CHECKS_DIR)/power/%.vcd: $(POWER_NETLIST) $(ACTIVITY_BENCH) $(SIM_SRAMS) $(wildcard $(CASES_DIR)/*.hex)
 	python3 scripts/activity_window.py --test $(ACTIVITY_TEST_$*) --window $* --work $(CHECKS_DIR)/power \
-	  --out $@ --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb)"
+	  --out $@ --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb) $(CASES_PLUSARG)"
 
 # Power of the routed netlist with its extracted parasitics at the typical
-# and the sign-off corner, in high-rate mode like both windows. The SRAMs
-# are taken at the specification's 4 mW while their clock runs.
+# and the sign-off corner, in high-rate mode like both windows. The typical
+# corner takes the nominal extraction and the slow one its own, as its
+# timing does. The SRAMs are taken at the specification's 4 mW while their
+# clock runs.
 POWER_CORNERS ?= tt_025C_1v80 ss_100C_1v60
+POWER_SPEF_tt_025C_1v80 ?= $(POWER_SPEF)
+POWER_SPEF_ss_100C_1v60 ?= $(FINAL_DIR)/gps_correlator_ss_100C_1v60.spef
 POWER_SRAM_MW = 4
 POWER_TABLE_REPORTS = $(foreach corner,$(POWER_CORNERS),$(foreach window,$(POWER_WINDOWS),$(HANDOFF_REPORTS)/power/$(window)_$(corner).rpt))
 
 power-reports: $(POWER_WINDOWS:%=$(CHECKS_DIR)/power/%.vcd) $(STAMPS)/views.$(VIEWS_HASH)
 	rm -rf $(HANDOFF_REPORTS)/power $(HANDOFF_REPORTS)/power.txt
 	mkdir -p $(HANDOFF_REPORTS)/power
-	for corner in $(POWER_CORNERS); do \
+	$(foreach corner,$(POWER_CORNERS), \
 	  for window in $(POWER_WINDOWS); do \
 	    POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	    POWER_LIBS="$(CELL_LIBRARY)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/high_rate.sdc \
+	    POWER_LIBS="$(CELL_LIBRARY)/lib/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
+	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_$(corner)) POWER_SDC=constraints/high_rate.sdc \
 	    POWER_SCOPE=power_activity_tb/bench/dut POWER_ACTIVITY=$(CHECKS_DIR)/power/$$window.vcd \
-	    POWER_REPORT=$(HANDOFF_REPORTS)/power/$${window}_$$corner.rpt \
-	      $(call run_power,scripts/power_report.tcl,$(HANDOFF_REPORTS)/power/$${window}_$$corner.log) || exit 1; \
-	  done; \
-	done
+	    POWER_REPORT=$(HANDOFF_REPORTS)/power/$${window}_$(corner).rpt \
+	      $(call run_power,scripts/power_report.tcl,$(HANDOFF_REPORTS)/power/$${window}_$(corner).log) || exit 1; \
+	  done;)
 	python3 scripts/power_ratio.py --table $(HANDOFF_REPORTS)/power.txt --core-clock pll_clk --sram-mw $(POWER_SRAM_MW) \
 	  $(POWER_TABLE_REPORTS)
 
@@ -52,7 +59,7 @@ LATENCY_DB ?= $(RESULTS)/6_final.odb
 LATENCY_SPEF_slow ?= $(FINAL_DIR)/gps_correlator_ss_100C_1v60.spef
 LATENCY_SPEF_fast ?= $(FINAL_DIR)/gps_correlator_ff_n40C_1v95.spef
 
-clock-latency: $(STAMPS)/views.$(VIEWS_HASH) $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+clock-latency: $(STAMPS)/views.$(VIEWS_HASH) $(FINAL_REPORT_STAMP)
 	rm -rf $(HANDOFF_REPORTS)/latency $(HANDOFF_REPORTS)/clock_latency.txt
 	mkdir -p $(HANDOFF_REPORTS)/latency
 	for corner in slow fast; do \
@@ -73,7 +80,7 @@ clock-latency: $(STAMPS)/views.$(VIEWS_HASH) $(STAMPS)/final_report.$(FINAL_REPO
 
 # Scan chains of the final database, with the functional clock of every
 # flop in high-rate mode, walked by the final stage's chain check
-scan-chains: $(STAMPS)/views.$(VIEWS_HASH) $(STAMPS)/final.$(FINAL_HASH)
+scan-chains: $(STAMPS)/views.$(VIEWS_HASH) $(FINAL_REPORT_STAMP)
 	mkdir -p $(HANDOFF_REPORTS)
 	rm -f $(HANDOFF_REPORTS)/scan_chains.txt
 	TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" CHAIN_CHECK=flow/check_chains.tcl CHAIN_DB=$(LATENCY_DB) CHAIN_COUNT=16 \
@@ -91,7 +98,6 @@ DOC_TABLES = doc/tables
 TABLES_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain -- . ':!$(DOC_TABLES)' 2>/dev/null | grep -q . && echo -dirty)
 RATE_CLOCK_REPORTS = $(foreach mode,high_rate low_rate,$(foreach corner,slow fast,$(FINAL_DIR)/clocks_$(mode)_$(corner).txt))
 CHECK_SUMMARY = $(CHECK_DIR)/summary.txt
-FINAL_REPORT_STAMP = $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 HANDOFF_STAMP = $(STAMPS)/handoff.$(HANDOFF_HASH)
 
 # $(1) inputs, $(2) the stamp that they must be newer than
@@ -115,7 +121,7 @@ handoff-tables:
 	test -f $(HANDOFF_STAMP) || { echo "HANDOFF TABLES FAIL: $(BUILD) holds no hand-off views of this checkout"; exit 1; }
 	rm -rf $(HANDOFF_TABLES) $(HANDOFF_TABLES).new
 	mkdir -p $(HANDOFF_TABLES).new
-	$(call tables_inputs,$(FINAL_DIR)/gps_correlator.def $(FINAL_DIR)/chains.txt $(RATE_CLOCK_REPORTS),$(STAMPS)/eco.$(ECO_HASH))
+	$(call tables_inputs,$(FINAL_DIR)/gps_correlator.def $(FINAL_DIR)/chains.txt $(RATE_CLOCK_REPORTS),$(LAYOUT_STAMP))
 	$(call tables_inputs,$(HANDOFF_REPORTS)/clock_latency.txt $(HANDOFF_REPORTS)/scan_chains.txt $(POWER_TABLE_REPORTS),$(FINAL_REPORT_STAMP))
 	$(call tables_inputs,$(CHECK_SUMMARY),$(HANDOFF_STAMP))
 	$(call handoff_table,pins,pins.rst,$(FINAL_DIR)/gps_correlator.def)

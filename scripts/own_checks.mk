@@ -4,6 +4,13 @@
 include tools/sim.mk
 
 CHECKS_DIR ?= $(BUILD)/checks
+
+# The design under check: the release's sources, or a patched copy with its
+# own bench and cases
+CHECK_RTL_FILES ?= $(RTL_FILES)
+BENCH_FILE ?= tb/gps_correlator_tb.sv
+CASES_DIR ?= tests/cases
+CASES_PLUSARG = $(if $(filter-out tests/cases,$(CASES_DIR)),+cases=$(CASES_DIR))
 RESET_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 SCAN_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 POWER_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
@@ -27,7 +34,7 @@ RATE_SEEDS ?= 1 2 3
 rate-switch:
 	python3 scripts/rate_switch_check.py --work $(CHECKS_DIR)/rate_switch \
 	  --switches $(RATE_SWITCHES) --seeds $(RATE_SEEDS) --simulate \
-	  "$(if $(RATE_NETLIST),$(call simulate_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)),$(call simulate_rtl,$(RTL_FILES),$(RATE_BENCH),rate_switch_tb))"
+	  "$(if $(RATE_NETLIST),$(call simulate_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)),$(call simulate_rtl,$(CHECK_RTL_FILES),$(RATE_BENCH),rate_switch_tb))"
 
 # The same on RATE_NETLIST with the delays of the slow and the fast corner.
 # The SDF of a corner comes from the routed database, a SPEF and the
@@ -67,20 +74,20 @@ rate-switch-ff: $(RATE_SDF_DIR)/ff_n40C_1v95.sdf
 # the RTL or on RESET_NETLIST
 reset-x:
 	python3 scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x --simulate \
-	  "$(if $(RESET_NETLIST),$(call simulate_netlist,$(RESET_NETLIST),tests/reset_x_tb.sv,reset_x_tb),$(call simulate_rtl,$(RTL_FILES),tests/reset_x_tb.sv,reset_x_tb))"
+	  "$(if $(RESET_NETLIST),$(call simulate_netlist,$(RESET_NETLIST),tests/reset_x_tb.sv,reset_x_tb),$(call simulate_rtl,$(CHECK_RTL_FILES),tests/reset_x_tb.sv,reset_x_tb))"
 
 # The host-reset and both-reset runs of the bench on SYNC_RTL_FILES, with a
 # model of the bit synchronizer that takes a change one cycle late at random,
 # once with each seed. A monitor bound into both FIFOs fails a run that loads
 # a slot with no new word in it, which the ports do not always show.
-SYNC_RTL_FILES ?= $(RTL_FILES)
+SYNC_RTL_FILES ?= $(CHECK_RTL_FILES)
 SYNC_TEST_FILES = tests/sync_bit_random.sv tests/fifo_word_check.sv
 SYNC_SEEDS ?= $(shell seq 1 100)
 
 sync-delay:
 	python3 scripts/sync_delay_check.py --work $(CHECKS_DIR)/sync_delay --seeds $(SYNC_SEEDS) \
 	  --run +test=host_reset --run "+test=both_resets +seed=1" --run "+test=both_resets +seed=2" \
-	  --simulate "$(call simulate_rtl,$(filter-out %/sync_bit.sv,$(SYNC_RTL_FILES)) $(SYNC_TEST_FILES),tb/gps_correlator_tb.sv,gps_correlator_tb)"
+	  --simulate "$(call simulate_rtl,$(filter-out %/sync_bit.sv,$(SYNC_RTL_FILES)) $(SYNC_TEST_FILES),$(BENCH_FILE),gps_correlator_tb) $(CASES_PLUSARG)"
 
 # A pattern through every scan chain of the stitched netlist
 scan-flush:
@@ -89,15 +96,15 @@ scan-flush:
 
 # Idle against sustained standard-cell power, activity from the bench's
 # idle and workload runs on the placed netlist
-ACTIVITY_BENCH = tb/gps_correlator_tb.sv tests/power_activity_tb.sv
+ACTIVITY_BENCH = $(BENCH_FILE) tests/power_activity_tb.sv
 
 idle-power: $(STAMPS)/views.$(VIEWS_HASH)
 	python3 scripts/activity_window.py --test idle --window idle --work $(CHECKS_DIR)/power \
 	  --out $(CHECKS_DIR)/power/idle.vcd \
-	  --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb)"
+	  --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb) $(CASES_PLUSARG)"
 	python3 scripts/activity_window.py --test workload --window sustained --work $(CHECKS_DIR)/power \
 	  --out $(CHECKS_DIR)/power/sustained.vcd \
-	  --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb)"
+	  --simulate "$(call simulate_netlist,$(POWER_NETLIST),$(ACTIVITY_BENCH),power_activity_tb) $(CASES_PLUSARG)"
 	for window in idle sustained; do \
 	  POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" POWER_LIBS="$(POWER_LIB) $(SRAM_LIBS)" \
 	  POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/high_rate.sdc \

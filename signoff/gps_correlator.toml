@@ -1,4 +1,4 @@
-include = "signoff/gps_correlator.limits.toml"
+include = ["signoff/gps_correlator.limits.toml", "signoff/gps_correlator_design.toml"]
 design = "design.json"
 
 # The flow's build folder, which make signoff passes as -D build=...
@@ -9,91 +9,3 @@ build = "build"
 synth = "$build/synth/gps_correlator.v"
 def = "$build/final/gps_correlator.def"
 gds = "$build/final/gps_correlator.gds"
-
-# Modes, the main one first
-
-[[mode]]
-name = "high_rate"
-sdc = ["constraints/high_rate.sdc"]
-
-[[mode]]
-name = "low_rate"
-sdc = ["constraints/low_rate.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-# SRAMs, simulated by the project's own models
-
-# The layout is made with run-time copies of the SRAM LEFs that give their
-# inputs an antenna gate area, so that the antenna check sees those pins
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "$build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-[[timing.macro_pin]]
-name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
-reason = "the SRAM views limit address and mask slews to 0.04 ns, the end of their tables, which no kit cell meets across a macro; the SDC holds them to its design-wide 1.5 ns, the kit cells' own limit at the slow corner"
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another; each holds the bit for the half cycle after the launching edge, so the later tree's flop still takes it on its own edge"
-
-# Crossings, by interface
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rate_sel"]
-reason = "asynchronous rate request from the chip's power control, taken on falling edges by each side of the clock switch"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_switch.pll_enable", "u_clock_switch.fe_enable"]
-reason = "each side's gate enable is synchronized into the other side, so that a gate opens only after the other has closed; pll_enable also reaches the core as rate_ack"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "host_rst_n"]
-reason = "resets assert at once and are released through a two-flop reset synchronizer in each domain; host_rst_n also reaches the core through a bit synchronizer as the link's synchronous clear"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_block_handoff.block_toggle", "u_block_handoff.hand_toggle", "u_block_handoff.return_toggle"]
-reason = "toggles that count blocks, offer a full buffer to the core and return it to the front end"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_correlator_core.sample_enable"]
-reason = "level from the core that opens the front end's buffer clock gate while a search is armed"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_block_handoff.buffer", "u_block_handoff.held_number"]
-reason = "a buffer and its block number are held from the block's first sample until the core returns the buffer, and the core copies them only after the hand toggle has passed its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host_link.u_*_fifo.write_gray", "u_host_link.u_*_fifo.read_gray", "u_host_link.u_*_fifo.write_active", "u_host_link.u_*_fifo.read_active"]
-reason = "Gray-coded FIFO pointers, one bit changing per word, and each side's active flag, which holds the other side's port closed while it is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_link.u_*_fifo.storage"]
-reason = "a FIFO word is written before the Gray write pointer moves past it, and is read only once the synchronized pointer shows it"
