@@ -311,22 +311,26 @@ check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	python3 flow/check_clocks.py $(FINAL_DIR)
 
 # The own checks and the whole sign-off on the final layout, then the same
-# for the layout of the saturation-flag ECO. Every one runs even when an
-# earlier one fails, and the target fails if any did. Each sign-off takes
-# most of an hour, so it writes only to its log and report, and a lock
-# keeps to one run at a time. SIGNOFF_ARGS=--record renews the figures in
-# runs/ after a change that moves them.
+# for the layout of the saturation-flag ECO, which is built and checked
+# while the release's sign-off runs. Every one runs even when an earlier one
+# fails, and the target fails if any did. Each sign-off takes most of an
+# hour, so it writes only to its log and report, and a lock keeps to one run
+# of each at a time. SIGNOFF_ARGS=--record renews the figures in runs/ after
+# a change that moves them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	status=0; \
 	$(MAKE) --no-print-directory -k views own-checks check-clocks check-chains || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
-	  > $(SIGNOFF_OUT)/whole.log 2>&1 || status=1; \
-	tail -n 5 $(SIGNOFF_OUT)/whole.log; \
+	rm -f $(SIGNOFF_OUT)/whole.status; \
+	{ flock --nonblock $(SIGNOFF_OUT)/whole.lock \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
+	    > $(SIGNOFF_OUT)/whole.log 2>&1; echo $$? > $(SIGNOFF_OUT)/whole.status; } & \
 	$(MAKE) --no-print-directory saturation-signoff || status=1; \
+	wait; \
+	tail -n 5 $(SIGNOFF_OUT)/whole.log; \
+	test "$$(cat $(SIGNOFF_OUT)/whole.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 clean:

@@ -52,10 +52,12 @@ set work [file dirname $::env(ECO_REPORT)]
 extract_corners $work
 summary $report "Before the ECO"
 
-# Cells before, by name and master
+# Cells before, by name and master, and where they stand
 set before {}
+set start_places {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
 # Repairs on the extracted wires, new wires estimated from global routes
@@ -67,49 +69,84 @@ repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
 # On a frozen layout only new and resized cells may move
-set locked {}
-if {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)} {
+set keep [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
+proc hold_start_cells {resized_too} {
+  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $name]
+        && ($resized_too || [dict get $::before $name] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  return $locked
 }
-set places {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
+
+set locked [expr {$keep ? [hold_start_cells 0] : {}}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A start cell that its new size would move keeps its old size and place
-if {[llength $locked] > 0} {
+# A start cell that the repairs moved, for a new size or to make room, goes
+# back to its size and place, and the new cells make room again
+if {$keep} {
   set reverted 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
-        && [$inst getLocation] ne [dict get $places $name]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
-      $inst setLocation {*}[dict get $places $name]
+    if {[dict exists $start_places $name] && [list [$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+      if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+      }
+      lassign [dict get $start_places $name] location orient
+      $inst setOrient $orient
+      $inst setLocation {*}$location
       incr reverted
     }
   }
-  puts "ECO: $reverted resized start cells kept their size, since the new one would move them"
+  puts "ECO: $reverted start cells that the repairs moved went back to their size and place"
 
-  # Every start cell is then held while the new ones make room again
-  if {$reverted > 0} {
-    set locked {}
+  # A start cell resized in place that now overlaps a start cell next to it
+  # in its row goes back to its size too
+  set shrunk 0
+  while {1} {
+    set rows {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      if {[dict exists $before [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
       }
     }
+    set overlapping {}
+    dict for {y cells} $rows {
+      set previous ""
+      foreach cell [lsort -integer -index 0 $cells] {
+        if {$previous ne "" && [lindex $previous 1] > [lindex $cell 0]} {
+          foreach pair [list $previous $cell] {
+            set inst [lindex $pair 2]
+            if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+              dict set overlapping [$inst getName] $inst
+            }
+          }
+        }
+        if {$previous eq "" || [lindex $cell 1] > [lindex $previous 1]} {
+          set previous $cell
+        }
+      }
+    }
+    if {[dict size $overlapping] == 0} {
+      break
+    }
+    dict for {name inst} $overlapping {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+      incr shrunk
+    }
+  }
+  puts "ECO: $shrunk start cells resized in place went back to their size, since the new one overlapped a neighbour"
+  incr reverted $shrunk
+  if {$reverted > 0} {
+    set locked [hold_start_cells 1]
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -121,6 +158,7 @@ check_placement -verbose
 # What changed
 set added 0
 set resized 0
+set moved 0
 set after {}
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -134,6 +172,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   } elseif {[dict get $before $name] ne $master} {
     puts $report "resized  $name [dict get $before $name] -> $master"
     incr resized
+    lappend changed $inst
+  } elseif {[list [$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+    puts $report "moved    $name $master"
+    incr moved
     lappend changed $inst
   }
 }
@@ -171,7 +213,7 @@ if {[llength $changed] > 0} {
 }
 summary $report "After the ECO"
 
-puts $report "ECO: $added cells added, $removed removed, $resized resized"
+puts $report "ECO: $added cells added, $removed removed, $resized resized, $moved moved"
 close $report
-puts "ECO: $added cells added, $removed removed, $resized resized"
+puts "ECO: $added cells added, $removed removed, $resized resized, $moved moved"
 write_db $::env(ECO_OUT)

@@ -759,6 +759,29 @@ proc sink_shifts {label arrivals} {
   }
   note [format "%s: start sinks moved %.1f ps at most (%s), latest core_clk arrival %.3f ns" $label \
     [expr {$worst * 1000}] $worst_pin [latest_of $arrivals core_clk]]
+
+  # Each touched net: how far the registers on its own leaves moved
+  dict for {name flops} $::touched {
+    set low 1e9
+    set high -1e9
+    dict for {leaf row} $::survey {
+      if {[lindex $row 2] ne $name || [lindex $row 4] == 0} {
+        continue
+      }
+      foreach term [[find_net $leaf] getITerms] {
+        set pin [string map {\\ ""} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        if {[dict exists $::start_arrivals $pin] && [dict exists $arrivals $pin]} {
+          set shift [expr {[lindex [dict get $arrivals $pin] 1] - [lindex [dict get $::start_arrivals $pin] 1]}]
+          set low [expr {min($low, $shift)}]
+          set high [expr {max($high, $shift)}]
+        }
+      }
+    }
+    if {$high > -1e9} {
+      note [format "%s: net %s, the registers on its leaves moved %+.1f to %+.1f ps" $label $name \
+        [expr {$low * 1000}] [expr {$high * 1000}]]
+    }
+  }
   return $worst
 }
 
