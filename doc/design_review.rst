@@ -523,3 +523,108 @@ row names the change and the check that now covers it.
      - The ECO uses OpenROAD's commands, each corner's own extraction
        through SPEF, and routes only the nets that it changed (run eco_01).
      - ``build/eco/eco.txt``, and ``make portable`` in CI for the commands.
+
+Review of the saturation-flag ECO
+---------------------------------
+
+The plan of release 1.2 (*Specification*, section Saturation flags) was
+reviewed in the same way before its RTL was written, with cases of the flags
+across searches, ``ABORT`` and the clock gates, the size of the copied cones
+and the margin of the frozen clock tree. It showed the faults of rows E1 to
+E3, and the plan was fixed. Rows E4 to E7 were found in the implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clip pulse held behind a closed clock gate crosses searches. A
+       search clips in its last dump group, or an ``ABORT`` follows a
+       clipping write, and the gate closes with the pulse register at 1.
+       ``START`` clears the flag, the gate's next edge sets it again, and a
+       retry that never clips reads the bit set. Taking the pulse one edge
+       after the gate's last edge loses the clip instead.
+     - serious
+     - The pulse registers are cleared by the core reset, and each gate gives
+       the edge that captures a pulse and the edge that returns it to zero.
+       The dump gate does so through ``dump_busy``. The bank gate needed the
+       change of row E4.
+     - ``+test=saturation``: a 347-block search whose last block alone clips
+       sets bit 11, and a clip in the last group of the last dump alone sets
+       bit 12, each followed by a search that never clips and reads zero from
+       its ``START`` on. ``ABORT`` at five points of a clipping dump.
+       ``+test=core_reset``: both flags cleared by ``rst_n``. RTL assertions:
+       no pulse behind a closed gate, both flags zero after ``START``.
+   * - E2
+     - Copying the new registers' whole fan-in cones duplicates each bank's
+       I and Q adders and the dump's four stage-5 adders beside the frozen
+       ones (900 to 1,800 cells by estimate), and loads every read-data and
+       crossbar register of the read-modify-write loop twice.
+     - serious
+     - The cones stop at nets that the frozen netlist already computes, and
+       the equivalence checker proves each cut whose names differ. At most
+       300 cells may be added.
+     - The cone step of ``make saturation``, which fails on an unproved cut
+       or over 300 cells. The frozen check of the ECO's sign-off (cells
+       added, moved and removed) and its equivalence of the ECO netlist with
+       the patched RTL.
+   * - E3
+     - Clocking a new flop from the nearest leaf of the bank gate's branch
+       slows that leaf and its sinks by about 5 to 20 ps, against 17 ps of
+       ``core_clk`` insertion margin, and the frozen tree cannot win it back.
+     - serious
+     - A tree net is chosen by its sinks' arrival margin, not by distance,
+       and the touched nets are timed with extracted wires. No existing sink
+       may move by more than 5 ps.
+     - Clock-sink check and skew and insertion check on the ECO layout
+       (``make saturation-checks``).
+   * - E4
+     - The fix of E1 covers the pulse but not the write before it. An
+       ``ABORT`` in mid-sweep leaves lane results in flight after
+       ``wake_history`` has run out. With the bank gate's enable of release
+       1.1, the pending write and its clip pulse wait behind the closed gate
+       for the next ``START``, and a new search that never clips reads bit 11
+       set.
+     - serious
+     - The bank gate's enable also holds ``coherent_hold``, the registered
+       OR of the coherent path's busy flags and the bank pulses. It is
+       registered because the busy flags come from every lane and bank while
+       the gate's enable must settle before the tree.
+     - ``+test=saturation``: ``ABORT`` in mid-sweep with clipping writes in
+       flight, followed by a search that never clips. ``+test=host_reset``:
+       the same near the end of a sweep, the flags held through host resets
+       with a ``STATUS`` in the first cycle after each. RTL assertion: no pending write
+       behind a closed gate. The mutant without ``coherent_hold`` in the
+       enable is killed by the ``ABORT`` in a sweep.
+   * - E5
+     - One more sink on an existing leaf moves that leaf's sinks by 1.5 to
+       2.5 ps per fF, so a clock pin and a few microns of wire move them by
+       more than 5 ps even on a leaf with arrival margin.
+     - serious
+     - Each group of new registers gets a leaf buffer of its own, on a tree
+       net chosen by arrival margin and by the measured load sensitivity of
+       its sinks, and sized to the arrival of the net's own registers.
+     - Clock-sink check (5 ps).
+   * - E6
+     - The router routes a touched clock net anew, not only the new branch,
+       so the sinks of the net that takes a new buffer move by more than the
+       buffer's load predicts, the more the longer the net.
+     - serious
+     - A net's wire length counts against it (2 ps per mm), the net must
+       arrive at least 100 ps before the latest ``core_clk`` sink, and the
+       start's sinks are timed again with extracted wires after routing.
+     - Clock-sink check. Skew and insertion check.
+   * - E7
+     - The bank pulses take the adders' 17-bit sums, so the new paths end in
+       the adders' carry, where the release's critical path into the banks
+       ends, and they bind the ECO's setup.
+     - moderate
+     - The timing ECO repairs with 1.0 ns of setup margin, with the start
+       cells held in place; it resizes cells of the adders where they fit.
+     - Sign-off setup in ``high_rate`` at ss against the ECO's target of
+       +0.85 ns.

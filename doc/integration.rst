@@ -12,8 +12,28 @@ The tables of pins, clock insertion, scan chains, power and the views'
 timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
-they are kept with the notes. Figures in the text that do not come from
-those tables name their run.
+they are kept with the notes. From release 1.2 on they describe the ECO
+layout, and ``make saturation-tables RUN=name`` writes them into
+``doc/tables`` from it. Figures in the text that do not come from those
+tables name their run.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the layout of release 1.1. It adds two
+flags to ``STATUS`` word 0, bit 11 for a clipped coherent sum and bit 12 for
+a clipped noncoherent sum (*Interface*, section Result packets), which read
+zero in release 1.1. Software that ignores them sees release 1.1.
+
+For the chip nothing else changes. The ports, pin positions, clocks, modes,
+constraints and crossings are those of release 1.1, and so are the outline,
+the macros and the power straps. Inside, the new cells sit among the old
+ones, which keep their places, the new registers have clock leaf buffers of
+their own and join the existing 16 chains, and only the changed nets were
+routed again. Clock insertion, chain lengths, power and the views' timing
+therefore move a little, and the tables on this page are those of the ECO
+layout. Its views are in ``build/saturation/handoff/``, and its reports and
+tables in ``build/saturation/reports/``.
 
 Pins
 ----
@@ -264,7 +284,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into
-``build/handoff/`` and reads each of them back.
+``build/handoff/`` and reads each of them back. For release 1.2,
+``make saturation-checks`` writes and reads back the same views of the ECO
+layout in ``build/saturation/handoff/``.
 
 ==================================  ============================================================
 File                                Contents
