@@ -145,7 +145,22 @@ if {$keep} {
   }
   puts "ECO: $shrunk start cells resized in place went back to their size, since the new one overlapped a neighbour"
   incr reverted $shrunk
+
+  # A cell that went back to its size may drive its load too slowly again:
+  # with every start cell held, the repairs buffer in place of sizing
   if {$reverted > 0} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    repair_design
+    repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
     set locked [hold_start_cells 1]
     detailed_placement
     foreach inst $locked {

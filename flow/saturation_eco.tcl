@@ -50,6 +50,15 @@ proc find_net {name} {
   return "NULL"
 }
 
+# New cells take the database's form of a netlist name, with its brackets
+# escaped as in the start cells' names, so that every view reads them alike
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -80,11 +89,11 @@ while {[gets $changes line] >= 0} {
     continue
   }
   switch -- [lindex $line 0] {
-    cell      { lappend cells [lrange $line 1 end] }
-    pin       { lappend pins [lrange $line 1 end] }
+    cell      { lappend cells [lreplace [lrange $line 1 end] 0 0 [db_name [lindex $line 1]]] }
+    pin       { lappend pins [lreplace [lrange $line 1 end] 0 0 [db_name [lindex $line 1]]] }
     reconnect { lappend reconnects [lrange $line 1 end] }
     remove    { lappend removals [lindex $line 1] }
-    clock     { dict set clocks [lindex $line 1] [lindex $line 2] }
+    clock     { dict set clocks [db_name [lindex $line 1]] [lindex $line 2] }
     default   { fail "change list line not understood: $line" }
   }
 }
