@@ -167,6 +167,30 @@ if {$keep} {
       $inst setPlacementStatus PLACED
     }
   }
+
+  # The second repair may legalize too: a start cell that it moved goes back,
+  # and the new cells make room again, until none has moved
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved_back 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $start_places $name] && [list [$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+        lassign [dict get $start_places $name] location orient
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr moved_back
+      }
+    }
+    puts "ECO: round $round, $moved_back start cells moved back"
+    if {$moved_back == 0} {
+      break
+    }
+    set locked [hold_start_cells 1]
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 check_placement -verbose
 
