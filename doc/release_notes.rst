@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds two saturation flags to ``STATUS`` as a functional ECO on
+the layout of release 1.1. It is built from commit 65a3a25,
+and ``make signoff`` from a clean checkout of that commit built and judged
+the layout of release 1.1 and the ECO layout (run signoff_04).
+The RTL, bench, cases and design description of release 1.1 are unchanged,
+and its layout is rebuilt from them as before; the rebuilt layout gives
+SIGNOFF PASS again (28 checks passed). The sign-off of the ECO's own
+configuration gives SIGNOFF FAIL with 28 checks passed and one failed: the
+``clocks`` check finds 162.5 ps of slew at the clock pin of bank 3's clip
+register at tt against 150 ps, the one pin over of 10,018. Every goal of the
+ECO is met, and its frozen check passes. The block is still not signed off,
+because of that pin, the timed rate-switch pulse width of release 1.1 and
+the ECO's clock-sink target.
+
+Changes since 1.1:
+
+- **Saturation flags.** Bit 11 of ``STATUS`` word 0 is set when a
+  read-modify-write of a coherent bank clipped I or Q, and bit 12 when the
+  dump clipped a used bin's power or noncoherent sum at 65,535 (*Interface*,
+  section Result packets). Both are cleared by ``START`` and by a core reset,
+  and hold after the search, after an ``ABORT`` and through a host reset.
+  The patch adds 13 registers: a clip pulse in each bank accumulator, the
+  dump's stage-5 clip and its pulse, ``coherent_hold`` and the two flags.
+- **Bank gate enable.** An ``ABORT`` in mid-sweep left a write in flight
+  behind the closed bank gate until the next ``START``. The gate's enable
+  now holds ``coherent_hold``, so that write and its clip pulse land in the
+  aborted search (*Design review*, section Review of the saturation-flag
+  ECO, row E4).
+- **The ECO.** ``make saturation`` patches a copy of the frozen sources,
+  synthesizes it with the release's script, copies the new logic into the
+  routed database of release 1.1 as cut cones, each cut proved by the
+  equivalence checker, gives the new registers leaf buffers of their own,
+  stitches them into the 16 chains and routes only the changed nets.
+  ``make saturation-checks`` runs the release's own checks and the
+  clock-sink check on that layout, and ``make signoff`` builds and checks the
+  ECO while the release's sign-off runs, then runs the ECO's sign-off. ``make saturation-function`` is in CI.
+- **Integration.** The hand-off views (``build/saturation/handoff``) and
+  the tables of *Integration* describe the ECO layout, and ``make
+  saturation-tables`` writes the tables. Ports, pins, clocks, modes,
+  constraints and crossings are those of release 1.1.
+
+The ECO layout against its targets and against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, ``high_rate`` at ss
+     - +0.85 ns
+     - +0.87 ns
+     - +1.03 ns
+   * - Worst hold slack, every mode
+     - 0
+     - +0.081 ns (scan shift, ff)
+     - +0.084 ns (scan shift, ff)
+   * - ``core_clk`` insertion, ``high_rate``
+     - 3.5 ns
+     - 3.483 ns
+     - 3.483 ns
+   * - Largest move of an existing ``core_clk`` sink
+     - 5 ps
+     - n/a
+     - 29.4 ps (open)
+   * - Cells added, start cells removed and moved
+     - 300, 7 and 0
+     - n/a
+     - 295 cells added, 7 removed (the gates that the patch replaces), 212 resized in place, 0 moved; 1,425 nets routed again
+
+Still open:
+
+- Rate-switch pulse width with delays: 6.1038 ns (ss) and 6.1069 ns (ff)
+  on the ECO layout, 6.1040 and 6.1070 ns on release 1.1, against
+  6.1095 ns. The ECO does not touch the switch, its gates or the
+  ``pll_clk`` chain, so the miss stands.
+- The ECO's own targets are met but one: existing core_clk sinks move by up to
+  29.4 ps against 5 ps. The sign-off's clock check fails on one clock pin's
+  slew at tt (162.5 ps against 150 ps), a new leaf buffer sized too small.
+- The other open items of release 1.1 stand.
+
 Release 1.1
 -----------
 

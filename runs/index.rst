@@ -99,6 +99,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 627,820
+   * - `eco_saturation_01 <eco_saturation_01.rst>`_
+     - up to f1c4790
+     - ECO layouts of release 1.2 on the rebuilt release 1.1, flow figures
+     - +0.91 (flow, without OCV)
+     - 0
+     - +0.47 (ss)
+     - 0
+     - not checked
+     - n/a
+   * - `signoff_04 <signoff_04.rst>`_
+     - 65a3a25
+     - whole sign-off from a clean checkout of both layouts, release 1.1 SIGNOFF PASS, ECO SIGNOFF FAIL (clocks, one pin's slew)
+     - +1.03 (low_rate +3.13, scan_shift +6.33)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 630,081
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
@@ -118,6 +136,7 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of ``signoff_03``, written by the
-sign-off command's ``--record`` run; the command's record check compares
-later runs with it.
+``signoff.csv`` holds the main figures of both configurations from
+``signoff_04`` (release 1.1 rebuilt, and the ECO layout of release 1.2),
+written by the sign-off command's ``--record`` run; the command's record
+check compares later runs with it.

@@ -9,87 +9,106 @@ is one flat level in sky130hd with ten SRAM macros, and runs at 81.84 MHz on
 the chip PLL (high rate, coarse-time searches) or at 32.736 MHz on the front
 end's clock (low rate, fine-time searches).
 
-<img src="runs/layout.png" width="480" alt="Routed design: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
+Release 1.2 adds two flags to `STATUS` word 0, coherent saturation (bit 11)
+and noncoherent saturation (bit 12), so that the software can tell clipped
+results. They were made as a functional ECO on the frozen layout of release
+1.1: the release's RTL, bench and cases stay as they are and `make` rebuilds
+its layout from them, the change is one patch (`eco/saturation_flags.patch`)
+applied to a copy, and a script copies the new logic into the routed
+database. The picture is the ECO's layout.
 
-The figures below come from commit a05f93b (run `signoff_03` in
-[runs](runs/index.rst), `make signoff` from a clean checkout; release 1.1,
-see [doc/release_notes.rst](doc/release_notes.rst)); later commits change
-documents and generated tables only. On that layout the sign-off command
-gives **SIGNOFF PASS gps_correlator: 28 passed**, and every own check passes
-but one: with SDF delays the narrowest core_clk pulse at the switch output is
-5.5 ps (ss) and 2.5 ps (ff) short of 6.1095 ns. That miss stands in
-`signoff/pending`, so the block is **not signed off**.
+<img src="runs/layout.png" width="480" alt="Routed design of release 1.2: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-| Target | Limit | Measured | Run |
+The figures below come from commit 65a3a25 (run `signoff_04` in
+[runs](runs/index.rst), `make signoff` from a clean checkout, which rebuilt
+release 1.1 and built the ECO on it; see
+[doc/release_notes.rst](doc/release_notes.rst)). Later commits change
+documents, run records, the generated tables and the open-item list only.
+The sign-off command gives **SIGNOFF PASS gps_correlator: 28 passed** on the
+rebuilt release 1.1 and **SIGNOFF FAIL gps_correlator_saturation: 28 passed;
+failed: clocks** on the ECO layout, where one new clock pin has 162.5 ps of
+slew at tt against 150 ps. Every goal of the ECO is met and its frozen check
+passes. The block is **not signed off**: besides that clock pin, the
+rate-switch pulse width with delays misses its limit on both layouts, and
+the ECO's clock sinks move by more than its 5 ps target. All three stand in
+`signoff/pending` (the clock pin's row since this run).
+
+| Target | Limit | Release 1.2 (ECO layout) | Release 1.1 (rebuilt) |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV | setup slack +0.87 ns | signoff_03 |
-| Core clock, low rate | 30.547 ns | setup slack +3.12 ns | signoff_03 |
-| Scan shift | 40 ns | setup slack +6.33 ns | signoff_03 |
-| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst hold slack +0.081 ns (scan shift, ff) | signoff_03 |
-| Throughput, high rate | 320 bin updates per block per lane (2,560 at 8 lanes) | 2,560 (320 per lane) | bench `+test=workload` |
-| Throughput, low rate | 128 per lane (1,024) | 1,024 (128 per lane) | bench `+test=fine_low` |
-| Size | about 38,000 instances planned, 76,000 ceiling | 45,358 cells synthesized, 52,956 placed (taps and fill aside) | signoff_03 |
-| Outline | 1.6:1 at 46% starting utilization, fixed at RTL freeze | die 3046.40 x 1904.00 um (5,800,346 um2), 49.4% after scan, tree and repair | signoff_03 |
-| Skew in each domain | 0.6 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns (own check) | signoff_03 |
-| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.483 ns high rate, 3.361 ns low rate (slow corner extraction) | signoff_03 |
-| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | signoff_03 |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.037% (VDD), 0.041% (VSS) (an estimate, see below) | signoff_03 |
-| Idle power | 15% of a coarse search's standard-cell power | 9.8% at tt (10.6% at ss) | signoff_03 |
-| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | 3 + 4 cycles at most (142.8 ns against 171.1 ns); no delays: 6.1095 ns over 600 switches; **with delays 6.1040 ns (ss) and 6.1070 ns (ff): open** | signoff_03 |
-| Scan | 16 chains | 16 chains of 625 or 626 flops with 4 lockup latches, all flushed | signoff_03 |
-| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 28 of 30 and 20 of 20 | signoff_03 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; read-back check 115 of 115 | signoff_03 |
+| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; ECO: no more than 20 ps under release 1.1 | setup slack +1.03 ns | +0.87 ns |
+| Core clock, low rate | 30.547 ns | setup slack +3.13 ns | +3.12 ns |
+| Scan shift | 40 ns | setup slack +6.33 ns | +6.33 ns |
+| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.084 ns (scan shift, ff) | worst +0.081 ns (scan shift, ff) |
+| Throughput | 2,560 bin updates per block at high rate, 1,024 at low rate | 2,560 and 1,024 | 2,560 and 1,024 |
+| Size | about 38,000 instances planned, 76,000 ceiling | 45,222 cells synthesized from the patched RTL, 53,245 placed | 45,358 synthesized, 52,956 placed |
+| ECO cells | at most 300 added, none moved, none removed but the 7 the patch replaces | 295 cells added, 7 removed (the gates that the patch replaces), 212 resized in place, 0 moved; 1,425 nets routed again | |
+| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.483 ns high rate, 3.362 ns low rate | 3.483 ns high rate, 3.361 ns low rate |
+| Existing core_clk sinks (ECO) | moved by at most 5 ps | **29.4 ps: open** | |
+| Skew in each domain | 0.6 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns |
+| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | 0 router violations, 0 DRC markers |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.041% (an estimate, see below) | 0.041% |
+| Idle power | 15% of a coarse search's standard-cell power | 9.8% at tt | 9.8% at tt |
+| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.1038 ns (ss) and 6.1069 ns (ff): open** | with delays 6.1040 ns (ss), 6.1070 ns (ff): open |
+| Scan | 16 chains | 16 chains of 625 to 629 flops with 4 lockup latches, all flushed | 16 chains of 625 or 626 flops |
+| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 | coverage 99.6% lines, 98.5% branches; mutants 28 of 30 and 20 of 20 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 115 of 115 | 115 of 115 |
 
-LANES is 8. The count at the first full synthesis was 53,510 cells, and at
-this commit 45,358 against the plan's 38,000. Six lanes would come to about
-39,800 cells, but a coarse sweep then takes 341 cycles of a 320-cycle block and
-six or seven lanes wait on bank conflicts, so they would miss the
-specification's 320 bin updates per block per lane; 8 is the only count that
-meets it.
+LANES is 8: six lanes would miss the specification's 320 bin updates per
+block per lane (*Specification*, section Rates and sizes). The block is flat,
+so sign-off's timing is already flat timing of the whole design.
 
-The block is flat, so sign-off's timing is already flat timing of the whole
-design, and no separate flat-timing script is needed.
+## What the ECO changed
+
+- 13 registers (a clip pulse in each of the eight bank accumulators, the
+  dump's stage-5 clip and its pulse, a registered coherent-busy term in the
+  bank gate's enable, and the two flags), copied into the routed database as
+  150 cells (137 gates and the 13 registers) cut at 165 nets that the release's netlist computes with every cut point proved by the equivalence checker
+  (run eco_saturation_01).
+- The bank gate's enable holds the coherent path's busy term, registered:
+  an `ABORT` in mid-sweep left a write behind the closed gate until the next
+  `START` (*Design review*, section Review of the saturation-flag ECO).
+- The new registers hang on leaf buffers of their own, and the timing ECO
+  ran with 1.0 ns of setup margin with every start cell held in place
+  (212 start cells resized in place, none moved, 295 cells added in all).
+- Ports, pins, clocks, modes, constraints and crossings are those of release
+  1.1. The hand-off views (`build/saturation/handoff`) and the tables of the
+  integration notes describe the ECO layout.
 
 ## RTL freeze
 
-The RTL was frozen at commit b1ba3e4. Since then it changed three times,
-each for a reason from a report or a check: 61 register bits that nothing
-read were removed (proved equal by `make equivalence-rtl`), and the clock
-switch's output stage became two levels of NAND gates (timed rate-switch
-check and insertion delay). Release 1.1 changed no RTL: the PLL clock path
-and the sizes of the switch gates are set by the layout flow. The outline
-stays at die 3046.40 x 1904.00 um and core 3005.18 x 1882.24 um, held as
-fixed figures by the floorplan script.
+The RTL was frozen at commit b1ba3e4, and release 1.1's RTL stays as it
+was. Release 1.2 changes the RTL only through `eco/saturation_flags.patch`,
+which `make` applies to a copy in `build/saturation/src`.
 
 ## What is open
 
-- **Rate-switch pulse width with delays**: on the routed netlist with SDF
-  delays the narrowest core_clk pulse at the switch output is 6.1040 ns
-  (ss) and 6.1070 ns (ff) against 6.1095 ns, after three designs of the
-  switch path (run rate_switch_timed). The limit is exactly half the period
-  of an ideal 50% source, so any rise and fall imbalance fails it. What is
-  left comes from the constraints' `buf_2` driver at the `pll_clk` pin and
-  from routing, which moves each pair of chain stages by up to 6 ps.
-  Without delays it passes.
-- The core_clk insertion margin is 0.02 ns in high rate: the smaller switch
-  gates that even the pulse edges cost 0.09 ns, and the tree builder pads
-  the longest branch with two cells (run clock_tree_01).
+- **A new clock pin's slew**: the clock pin of bank 3's clip register has
+  162.5 ps of slew at tt against 150 ps (sign-off's clock check). Its leaf
+  buffer was sized by arrival alone and took `clkbuf_1`; the sizing must
+  also hold the slew.
+- **Rate-switch pulse width with delays**, on both layouts: 6.1038 ns (ss) and 6.1069 ns (ff) on
+  the ECO layout, 6.1040 ns (ss) and 6.1070 ns (ff) on release 1.1, against
+  6.1095 ns, after three designs of the switch path (run rate_switch_timed).
+  The limit is exactly half the period of an ideal 50% source. Without
+  delays it passes.
+- **Clock sinks of the ECO**: existing core_clk sinks move by up to
+  29.4 ps against the ECO's 5 ps. Every sink moves by about 4.5 ps as the
+  rerouted nets pass the clock switch's root net, and the registers under
+  the tree nets that took the new leaf buffers by up to 29 ps, because the
+  router routes a touched net anew. Insertion stays under 3.5 ns.
+- The core_clk insertion margin is small in high rate (17 ps on both layouts).
 - Hold at the fast corner in scan shift is +0.081 ns.
-- Two mutants survive: a lane clock gate's test enable stuck at 1 (power
-  only, not seen at the ports) and the dump unit's `sequence_bin` without
-  reset (reloaded before every use); the arguments are in
-  [doc/verification.rst](doc/verification.rst).
+- Mutant survivors: a lane clock gate's test enable stuck at 1 and the dump
+  unit's `sequence_bin` without reset (both release 1.1,
+  [doc/verification.rst](doc/verification.rst)); on the patched design one survivor, the same test-enable mutant.
 - The IR figure is sign-off's, with the grid fed over all 69 met5 pin shapes
-  of each rail; the chip's own drop adds to it. The SRAMs' views are typical
-  only, so SRAM-bound timing and power figures are estimates.
-- The sample front is placed by the placer beside the core logic, not beside
-  its west pins (*Specification*, section Floorplan).
-- In Verilator with the kit's Verilog cell models the routed netlist passes
-  every bench run, but the synthesized netlist fails all of them, from an
-  ordering of the kit's flop primitives inside the netlist (run
-  gatesim_verilator). Sign-off's own gate simulation passes both.
-- The power reports use the flow's nominal extraction; the slow corner's own
-  extraction gives about 2% more (run power).
+  of each rail. The SRAMs' views are typical only, so SRAM-bound timing and
+  power figures are estimates.
+- The sample front is placed beside the core logic, not beside its west pins
+  (*Specification*, section Floorplan).
+- In Verilator with the kit's cell models the synthesized netlist fails the
+  bench from an ordering of the kit's flop primitives (run
+  gatesim_verilator); sign-off's own gate simulation passes.
 
 ## Building and testing
 
@@ -97,39 +116,41 @@ The test command is
 
     make ci
 
-which runs the model's unit tests, checks that the committed test cases are
-the model's, runs sign-off's lock, design, bench and mutant checks, the
-random synchronizer delay check and the check that the layout scripts use
-only OpenROAD's commands, lays the block out through placement with its
-floorplan and scan-chain checks, runs sign-off's early check on the placed
-DEF, and proves the placed netlist equal to the RTL. It takes about 9
-minutes.
+which runs the model's and the cone analysis's unit tests, checks that the
+committed cases are the model's, runs sign-off's lock, design, bench and
+mutant checks on release 1.1, applies the ECO patch to a copy of the frozen
+sources and runs the patched model's tests and sign-off's lock, design and
+bench checks on it, runs the random synchronizer delay check and the check
+that the layout scripts use only OpenROAD's commands, lays the block out
+through placement with its floorplan and scan-chain checks, runs sign-off's
+early check and proves the placed netlist equal to the RTL. It takes about
+17 minutes. The ECO's mutants run in `make signoff`.
 
-`make signoff` builds the layout from a clean checkout to GDS (about 5
-minutes), runs the project's own checks (rate switch without delays and with SDF
-delays at ss and ff, four-state reset, random synchronizer delay, scan flush,
-idle power, skew and insertion, chains), the hand-off views (`make views`, in
-`build/handoff`) with their read-back check, the power, clock-insertion and
-scan-chain reports (`build/reports`) and then the whole sign-off (about 30
-minutes). `make doc-tables RUN=name` then writes the tables of the
-integration notes from that build into `doc/tables`. Other targets: `make synth`, `make place`, `make cts`,
-`make route`, `make final`, `make picture`, `make cases`.
+`make signoff` builds release 1.1 from a clean checkout to GDS, runs its own
+checks and its sign-off, and meanwhile builds the ECO layout (`make
+saturation`), runs the own checks on it (`make saturation-checks`: the
+release's, the clock-sink check and the equivalence of the ECO netlist with
+the patched RTL) and the ECO's sign-off (`signoff/gps_correlator_saturation.toml`),
+in about 147 minutes. `make saturation-tables RUN=name` then writes the tables
+of the integration notes from the ECO layout into `doc/tables`.
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python
-3.11 with numpy and pytest, and the tools listed in [tools](tools/README.rst),
-which names every tool that the flow calls and which step it runs.
+3.11 with numpy and pytest, `patch`, and the tools listed in
+[tools](tools/README.rst), which names every tool that the flow calls and
+which step it runs.
 
 ## Where things are
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file; `gps_correlator.sv` is the top |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the cases that the model writes |
-| `tests/`, `scripts/` | the project's own checks and their benches |
+| `rtl/` | SystemVerilog of release 1.1, one module per file; `gps_correlator.sv` is the top |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the cases that the model writes (release 1.1) |
+| `eco/` | the patch of release 1.2 (RTL, model, bench) |
+| `tests/`, `scripts/` | the project's own checks and their benches, the ECO's cone analysis |
 | `constraints/` | SDC by mode (`high_rate`, `low_rate`, `scan_shift`) and the flow's SDC |
-| `flow/` | floorplan generator, power grid, scan, clock tree, routing and check scripts |
+| `flow/` | floorplan generator, power grid, scan, clock tree, routing, ECO and check scripts |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table, run records and the layout pictures |
