@@ -1,5 +1,5 @@
 eco_saturation_01: the saturation-flag ECO, from the patch to its layout
-=======================================================================
+========================================================================
 
 These are the development layouts of the ECO of release 1.2, each built by
 ``make saturation`` on the rebuilt database of release 1.1 (the ECO stages

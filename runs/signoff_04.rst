@@ -1,5 +1,5 @@
 signoff_04: release 1.2, the saturation-flag ECO and the rebuilt release 1.1
-==========================================================================
+============================================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` from a clean
 checkout of commit 65a3a25 rebuilt release 1.1 from its frozen sources,
@@ -83,23 +83,23 @@ The tree nets that took a new leaf buffer, with how far the registers on
 their own leaves moved, estimated before routing (extracted wires, the
 touched net estimated) and measured once routed:
 
-======================================  ===============  ===========  ==============
-Tree net                                New registers    Before       Routed
-                                                         routing (ps) (ps)
-======================================  ===============  ===========  ==============
-``clknet_8_0__f__000646_``              coherent_hold    +5.0 to +5.7 +12.3 to +14.0
-``clknet_6_4__f__000647_``              bank 0 clip      +3.4 to +3.5 +7.7 to +8.1
-``clknet_6_5__f__000647_``              bank 1 clip      +2.6 to +2.8 +6.3 to +7.9
-``clknet_6_3__f__000647_``              bank 2 clip      +3.3 to +3.4 +15.0 to +17.8
-``clknet_6_13__f__000647_``             bank 3 clip      +2.5 to +2.8 +23.8 to +29.0
-``clknet_6_8__f__000647_``              bank 4 clip      +4.5 to +4.9 +11.2 to +11.9
-``clknet_6_10__f__000647_``             bank 5 clip      +2.5 to +2.6 +6.6 to +7.1
-``clknet_6_9__f__000647_``              bank 6 clip      +3.0 to +3.4 +10.3 to +11.6
-``clknet_6_0__f__000647_``              bank 7 clip      +4.4 to +4.5 +5.4 to +5.7
-``clknet_7_0__f__000646_``              the two flags    +5.1 to +5.3 +12.9 to +13.5
-``clknet_4_4__f__000649_``              dump clip        +2.6 to +2.9 +8.5 to +10.1
-``clknet_4_1__f__000649_``              stage-5 clip     +2.5 to +3.0 +9.6 to +13.4
-======================================  ===============  ===========  ==============
+======================================  ===============  ==============  ================
+Tree net                                New registers    Before          Routed (ps)
+                                                         routing (ps)
+======================================  ===============  ==============  ================
+``clknet_8_0__f__000646_``              coherent_hold    +5.0 to +5.7    +12.3 to +14.0
+``clknet_6_4__f__000647_``              bank 0 clip      +3.4 to +3.5    +7.7 to +8.1
+``clknet_6_5__f__000647_``              bank 1 clip      +2.6 to +2.8    +6.3 to +7.9
+``clknet_6_3__f__000647_``              bank 2 clip      +3.3 to +3.4    +15.0 to +17.8
+``clknet_6_13__f__000647_``             bank 3 clip      +2.5 to +2.8    +23.8 to +29.0
+``clknet_6_8__f__000647_``              bank 4 clip      +4.5 to +4.9    +11.2 to +11.9
+``clknet_6_10__f__000647_``             bank 5 clip      +2.5 to +2.6    +6.6 to +7.1
+``clknet_6_9__f__000647_``              bank 6 clip      +3.0 to +3.4    +10.3 to +11.6
+``clknet_6_0__f__000647_``              bank 7 clip      +4.4 to +4.5    +5.4 to +5.7
+``clknet_7_0__f__000646_``              the two flags    +5.1 to +5.3    +12.9 to +13.5
+``clknet_4_4__f__000649_``              dump clip        +2.6 to +2.9    +8.5 to +10.1
+``clknet_4_1__f__000649_``              stage-5 clip     +2.5 to +3.0    +9.6 to +13.4
+======================================  ===============  ==============  ================
 
 The own checks on the ECO layout (``make saturation-checks``), with the
 patched RTL, bench and cases:
