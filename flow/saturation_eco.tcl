@@ -602,6 +602,24 @@ foreach inst $registers {
   }
 }
 
+# Worst rising or falling slew at the registers' clock pins
+proc leaf_slew {members} {
+  set worst 0.0
+  foreach inst $members {
+    set pin [sta_pin $inst CLK]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+# The sign-off's clock slew limit holds at the typical corner, where slews
+# run about 0.6 times the slow corner's; holding the slow corner's estimate
+# to the same figure leaves room for a routed leaf wire longer than the
+# placement's estimate
+set leaf_slew_limit $::env(ECO_LEAF_SLEW_NS)
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -716,7 +734,9 @@ foreach group $groups {
 
   # The buffer's size sets when its registers see the clock: as close as
   # the sizes allow to the registers on the net's own leaves, timed in the
-  # same state, and never after the latest sink
+  # same state, and never after the latest sink. A size must also hold the
+  # clock slew at its registers to the leaf limit at the slow corner, since
+  # arrival alone chose the smallest size for a long leaf wire
   set siblings {}
   dict for {name row} $survey {
     if {[lindex $row 2] eq [$net getName] && [lindex $row 4] > 0} {
@@ -731,25 +751,29 @@ foreach group $groups {
     fail "[$net getName] has no register on its leaves"
   }
   set probe [sta_pin [lindex $members 0] CLK]
-  set sizes [expr {$master eq $leaf_master ? $::env(ECO_LEAF_BUFFERS) : [list [$master getName]]}]
+  set sizes [expr {$master eq $leaf_master ? $::env(ECO_LEAF_BUFFERS) : $::env(ECO_LEAF_INVERTERS)}]
   set chosen ""
+  set tried {}
   foreach size $sizes {
     $buffer swapMaster [$db findMaster $size]
     set arrival [get_property $probe arrival_max_rise]
+    set slew [leaf_slew $members]
     set target [mean_arrival $siblings]
     set miss [expr {abs($arrival - $target)}]
-    if {$arrival <= $latest - $margin / 2 && ($chosen eq "" || $miss < [lindex $chosen 2])} {
-      set chosen [list $size $arrival $miss]
+    lappend tried [format "%s %.3f ns, slew %.1f ps" $size $arrival [expr {$slew * 1000}]]
+    if {$arrival <= $latest - $margin / 2 && $slew <= $leaf_slew_limit \
+          && ($chosen eq "" || $miss < [lindex $chosen 2])} {
+      set chosen [list $size $arrival $miss $slew]
     }
   }
   if {$chosen eq ""} {
-    fail "every size of $buffer_name clocks its registers after the latest sink"
+    fail "no size of $buffer_name clocks its registers before the latest sink with a slew of at most $::env(ECO_LEAF_SLEW_NS) ns: [join $tried {; }]"
   }
   $buffer swapMaster [$db findMaster [lindex $chosen 0]]
   set target [mean_arrival $siblings]
-  note [format "clock %s: %s on %s (%.1f um from the group, latest sink below %.3f ns, %.3f ns under the latest), estimate %+.1f ps; registers at %.3f ns, the net's leaves %.3f ns: %s" \
+  note [format "clock %s: %s on %s (%.1f um from the group, latest sink below %.3f ns, %.3f ns under the latest), estimate %+.1f ps; registers at %.3f ns with a slew of %.1f ps, the net's leaves %.3f ns: %s" \
     $buffer_name [lindex $chosen 0] [$net getName] [expr {$gap / 1000.0}] $net_latest [expr {$latest - $net_latest}] \
-    $shift [lindex $chosen 1] $target [join [lmap inst $members {$inst getName}] " "]]
+    $shift [lindex $chosen 1] [expr {[lindex $chosen 3] * 1000}] $target [join [lmap inst $members {$inst getName}] " "]]
 }
 legalize_new_cells
 
