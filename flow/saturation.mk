@@ -30,7 +30,17 @@ FROZEN_SOURCES = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv t
 SATURATION_SOURCES_HASH := $(call hash,$(FROZEN_SOURCES) $(SATURATION_PATCH) scripts/eco_design.py,)
 SATURATION_SYNTH_HASH := $(call hash,tools/synth.tcl tools/flow.mk flow/cell_count.py $(FLOW_SDC) $(SDC_SOURCES),$(SATURATION_SOURCES_HASH) $(SYNTH_HASH))
 SATURATION_CONES_HASH := $(call hash,scripts/eco_cones.py scripts/eco_change_list.py tools/eco_proof.mk,$(SATURATION_SYNTH_HASH) $(FINAL_HASH))
-SATURATION_LAYOUT_HASH := $(call hash,flow/saturation_eco.tcl flow/saturation.mk flow/global_route.tcl flow/tie_padding.tcl constraints/high_rate.sdc $(SDC_SOURCES),$(SATURATION_CONES_HASH) $(ECO_HASH))
+# The ECO layout script reads its settings from the environment, so they
+# join its hash
+SATURATION_ENV = ECO_START=$(RESULTS)/5_2_route.odb ECO_CHANGES=$(SATURATION_CONES)/changes.txt \
+  ECO_FOLDER=$(SATURATION_LAYOUT) ECO_PREFIX=$(SATURATION_PREFIX) ECO_LEAVES=$(SATURATION_LAYOUT)/leaves.txt \
+  ECO_LEAF_MARGIN=0.100 ECO_LEAF_REACH_UM=150 \
+  ECO_LEAF_BUFFER=sky130_fd_sc_hd__clkbuf_1 ECO_LEAF_INVERTER=sky130_fd_sc_hd__clkinv_1 \
+  ECO_LEAF_BUFFERS="sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1" \
+  ECO_LEAF_INVERTERS="sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2" ECO_LEAF_SLEW_NS=0.150 MODE_SDC=constraints/high_rate.sdc \
+  ECO_SLOW_RULES=$(ss_100C_1v60_RULES) SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)"
+
+SATURATION_LAYOUT_HASH := $(call hash,flow/saturation_eco.tcl flow/global_route.tcl flow/tie_padding.tcl constraints/high_rate.sdc $(SDC_SOURCES),$(SATURATION_CONES_HASH) $(ECO_HASH) $(SATURATION_ENV))
 SATURATION_TIMING_HASH := $(call hash,flow/eco.tcl flow/tie_padding.tcl flow/global_route.tcl flow/extract_corner.tcl flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCES),$(SATURATION_LAYOUT_HASH) $(SATURATION_SETUP_MARGIN))
 SATURATION_FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl flow/extract_corner.tcl,$(SATURATION_TIMING_HASH))
 SATURATION_REPORT_HASH := $(call hash,flow/report_stage.tcl flow/picture.tcl $(MODE_SDCS) $(SDC_SOURCES),$(SATURATION_FINAL_HASH))
@@ -88,14 +98,6 @@ $(SATURATION_STAMPS)/cones.$(SATURATION_CONES_HASH): $(SATURATION_STAMPS)/synth.
 # The functional ECO on the release's routed database, before its fill.
 # A survey in a session of its own first measures how much each clock tree
 # net's sinks move with load.
-SATURATION_ENV = ECO_START=$(RESULTS)/5_2_route.odb ECO_CHANGES=$(SATURATION_CONES)/changes.txt \
-  ECO_FOLDER=$(SATURATION_LAYOUT) ECO_PREFIX=$(SATURATION_PREFIX) ECO_LEAVES=$(SATURATION_LAYOUT)/leaves.txt \
-  ECO_LEAF_MARGIN=0.100 ECO_LEAF_REACH_UM=150 \
-  ECO_LEAF_BUFFER=sky130_fd_sc_hd__clkbuf_1 ECO_LEAF_INVERTER=sky130_fd_sc_hd__clkinv_1 \
-  ECO_LEAF_BUFFERS="sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1" \
-  ECO_LEAF_INVERTERS="sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2" ECO_LEAF_SLEW_NS=0.150 MODE_SDC=constraints/high_rate.sdc \
-  ECO_SLOW_RULES=$(ss_100C_1v60_RULES) SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)"
-
 saturation-layout: $(SATURATION_STAMPS)/layout.$(SATURATION_LAYOUT_HASH)
 $(SATURATION_STAMPS)/layout.$(SATURATION_LAYOUT_HASH): $(SATURATION_STAMPS)/cones.$(SATURATION_CONES_HASH) $(STAMPS)/eco.$(ECO_HASH)
 	rm -rf $(SATURATION_LAYOUT) && mkdir -p $(SATURATION_LAYOUT)
@@ -215,6 +217,9 @@ saturation-tables:
 saturation-patch: saturation-sources
 
 SATURATION_CONFIG = signoff/gps_correlator_saturation.toml
+# The ECO's sign-off takes its own arguments, so that a run can record the
+# ECO's new figures while the release's are compared with the record
+SATURATION_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 saturation-function: saturation-sources
 	$(PYTEST) $(SATURATION_SRC)/model
 	signoff run $(SATURATION_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/saturation_function
@@ -225,7 +230,7 @@ saturation-signoff: saturation
 	$(MAKE) --no-print-directory -k saturation-checks || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	flock --nonblock $(SIGNOFF_OUT)/saturation.lock \
-	  signoff run $(SATURATION_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/saturation \
+	  signoff run $(SATURATION_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SATURATION_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/saturation \
 	  > $(SIGNOFF_OUT)/saturation.log 2>&1 || status=1; \
 	tail -n 5 $(SIGNOFF_OUT)/saturation.log; \
 	exit $$status

@@ -531,8 +531,8 @@ write_db $folder/2_place.odb
 # buffer of their own instead, beside the leaf buffers of a net whose sinks
 # the new buffer's input moves least, as the survey measured it. That net's latest sink must
 # arrive at least the margin before the latest core_clk sink, since the
-# router routes the whole net anew, and the buffer stands beside the net's
-# nearest pin, so the net gains little wire.
+# new input and its stub slow the net, and the buffer stands beside the
+# net's nearest pin, so the net gains little wire.
 set survey {}
 set survey_file [open $::env(ECO_LEAVES)]
 while {[gets $survey_file line] >= 0} {
@@ -680,8 +680,8 @@ foreach group $groups {
       }
       continue
     }
-    # The router routes a touched net anew, which moves its sinks by more
-    # the longer it is, so a long trunk counts 2 ps a millimetre against it
+    # A long trunk counts 2 ps a millimetre against a net, so that of two
+    # nets with like sensitivity the shorter takes the buffer
     set shift [expr {$sensitivity / 3.0 * ($input_fF + $wire_fF_per_um * 5)}]
     set wire [$net getWire]
     set length_um [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / 1000.0}]
@@ -889,10 +889,14 @@ foreach inst $registers {
 note "Step 4: [llength $registers] registers stitched"
 write_db $folder/4_scan.odb
 
-# Step 5: the changed nets are routed again, the rest keep their wires
+# Step 5: the changed nets are routed again, the rest keep their wires.
+# A tree net that took a new leaf buffer keeps its wire too, and the router
+# joins the new input to it: routed anew, such a net moved its sinks by up
+# to 29 ps (run signoff_04), since the router chose other tracks and vias
+# for the whole net; kept, by the stub's load alone.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
-  if {$wire ne "NULL" && !([info exists ::env(ECO_KEEP_LEAVES)] && [dict exists $touched $name])} {
+  if {$wire ne "NULL" && ![dict exists $touched $name]} {
     odb::dbWire_destroy $wire
   }
 }
