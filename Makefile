@@ -82,7 +82,9 @@ $(STAMPS)/synth.$(SYNTH_HASH): $(STAMPS)/views.$(VIEWS_HASH)
 	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/sizing/gps_correlator.v \
 	  --lef $(CELL_LEF) $(SRAM_LEFS) \
 	  --tcl $(FLOW_DIR)/floorplan.tcl --make $(FLOW_DIR)/outline.mk \
-	  --record $(FLOW_DIR)/floorplan.json --def $(FLOW_DIR)/floorplan.def | tee $(FLOW_DIR)/floorplan.txt
+	  --record $(FLOW_DIR)/floorplan.json --def $(FLOW_DIR)/floorplan.def > $(FLOW_DIR)/floorplan.txt || \
+	  { cat $(FLOW_DIR)/floorplan.txt; exit 1; }
+	cat $(FLOW_DIR)/floorplan.txt
 	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_DIR)/floorplan.def)
 	python3 flow/cell_count.py $(SYNTH_DIR)/gps_correlator.v > $(SYNTH_DIR)/cells_by_module.txt
 	rm -f $(STAMPS)/synth.*

@@ -206,7 +206,9 @@ saturation-sinks: saturation
 	STAGE_PARASITICS=$(SATURATION_FINAL)/gps_correlator_ss_100C_1v60.spef CLOCK_SINKS=$(SATURATION_CHECKS)/sinks/eco.txt \
 	  $(call run_router,flow/clock_sinks.tcl,$(SATURATION_CHECKS)/sinks/eco.log)
 	python3 scripts/clock_sink_shift.py --before $(SATURATION_CHECKS)/sinks/release.txt \
-	  --after $(SATURATION_CHECKS)/sinks/eco.txt --limit-ps 5 | tee $(SATURATION_CHECKS)/sinks/shift.txt
+	  --after $(SATURATION_CHECKS)/sinks/eco.txt --limit-ps 5 > $(SATURATION_CHECKS)/sinks/shift.txt || \
+	  { cat $(SATURATION_CHECKS)/sinks/shift.txt; exit 1; }
+	cat $(SATURATION_CHECKS)/sinks/shift.txt
 
 # Tables of the integration notes from the ECO's layout
 saturation-tables:
