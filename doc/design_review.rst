@@ -583,7 +583,8 @@ E3, and the plan was fixed. Rows E4 to E7 were found in the implementation.
        may move by more than 5 ps.
      - Clock-sink check and skew and insertion check on the ECO layout
        (``make saturation-checks``). Insertion holds at 3.483 ns; the sink
-       target is open, up to 29.4 ps in run signoff_04.
+       target is open, up to 13.7 ps in run signoff_05 (29.4 ps in
+       signoff_04).
    * - E4
      - The fix of E1 covers the pulse but not the write before it. An
        ``ABORT`` in mid-sweep leaves lane results in flight after
@@ -609,19 +610,27 @@ E3, and the plan was fixed. Rows E4 to E7 were found in the implementation.
      - serious
      - Each group of new registers gets a leaf buffer of its own, on a tree
        net chosen by arrival margin and by the measured load sensitivity of
-       its sinks, and sized to the arrival of the net's own registers.
-     - Clock-sink check (5 ps): open, up to 29.4 ps in run signoff_04. The
-       sizing chose ``clkbuf_1`` for bank 3, whose clock pin then had
-       162.5 ps of slew at tt against 150 ps (sign-off's clock check).
+       its sinks, and sized to the arrival of the net's own registers and to
+       a clock slew of at most 150 ps at its registers at ss with estimated
+       wires. Sized by arrival alone (run signoff_04), bank 3's buffer took
+       ``clkbuf_1`` and its register's clock pin had 162.5 ps of slew at tt
+       against the sign-off's 150 ps.
+     - Clock-sink check (5 ps): open, up to 13.7 ps in run signoff_05. The
+       sign-off's clock check: passed in signoff_05 (failed on that one pin
+       in signoff_04).
    * - E6
      - The router routes a touched clock net anew, not only the new branch,
        so the sinks of the net that takes a new buffer move by more than the
        buffer's load predicts, the more the longer the net.
      - serious
-     - A net's wire length counts against it (2 ps per mm), the net must
-       arrive at least 100 ps before the latest ``core_clk`` sink, and the
-       start's sinks are timed again with extracted wires after routing.
-     - Clock-sink check (open). Skew and insertion check (held).
+     - The touched tree net keeps its wire, and the router joins the new
+       input to it (since release 1.2.1; run eco_saturation_02). A net's
+       wire length counts against it (2 ps per mm), the net must arrive at
+       least 100 ps before the latest ``core_clk`` sink, and the start's
+       sinks are timed again with extracted wires after routing.
+     - Clock-sink check: open, the touched nets' registers move by up to
+       13.7 ps in run signoff_05 against up to 29.4 ps routed anew in
+       signoff_04. Skew and insertion check (held).
    * - E7
      - The bank pulses take the adders' 17-bit sums, so the new paths end in
        the adders' carry, where the release's critical path into the banks

@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 rebuilds the ECO layout of release 1.2 with two changes to
+how its new registers are clocked. It is built from commit 333fbca, and
+``make signoff`` from a clean checkout of that commit built and judged both
+layouts (run signoff_05). Later commits change only documents, run
+records, the generated tables and the open-item list. The patch, the RTL,
+the bench and the cases are those of release 1.2. Release 1.1, rebuilt,
+gives SIGNOFF PASS again, now with its record check comparing the run with
+the recorded figures (24 of 24 equal). The ECO's own configuration gives
+**SIGNOFF PASS gps_correlator_saturation: 29 passed**, with every goal met.
+The block is still not signed off, because of the timed rate-switch pulse
+width of release 1.1 and the ECO's clock-sink target.
+
+Changes since 1.2:
+
+- **Leaf buffers sized for clock slew.** Each new leaf buffer's size must
+  also hold the clock slew at its registers to 150 ps at ss with estimated
+  wires, and ``clkbuf_4`` and ``clkinv_2`` joined the sizes. In 1.2 bank 3's
+  buffer took ``clkbuf_1`` and its register's clock pin had 162.5 ps of slew
+  at tt against 150 ps; the worst clock slew is now 104.4 ps, on an existing
+  pin (run eco_saturation_02).
+- **Touched tree nets keep their wires.** The router had routed each tree
+  net that took a new leaf buffer anew, on other tracks and vias, and moved
+  its sinks by up to 29.4 ps. These nets now keep their wires and the router
+  joins the new input to them: the largest move of an existing core_clk
+  sink is 13.7 ps (1,170 sinks beyond 5 ps, against 1,733).
+- **Checks that fail.** The clock-sink check's verdict and the floorplan
+  script's output went through ``tee``, so a failing check passed its make
+  stage; both stages now fail with their script.
+- The ECO layout's settings are part of its stage's hash, the ECO's sign-off
+  takes ``SATURATION_SIGNOFF_ARGS``, and CI installs ``patch``, ``make``,
+  ``flock`` and ``git`` from the system's packages where they are missing.
+
+The ECO layout against its targets, release 1.2 and release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Release 1.2 (signoff_04)
+     - Release 1.2.1 (signoff_05)
+   * - Sign-off of the ECO
+     - SIGNOFF PASS
+     - n/a
+     - FAIL (clocks: one pin's slew)
+     - PASS, 29 checks
+   * - Setup slack, ``high_rate`` at ss
+     - +0.85 ns
+     - +0.87 ns
+     - +1.03 ns
+     - +1.047 ns
+   * - Worst hold slack, every mode
+     - 0
+     - +0.081 ns
+     - +0.084 ns
+     - +0.083 ns (scan shift, ff)
+   * - Worst clock slew at tt
+     - 150 ps
+     - 104.2 ps
+     - 162.5 ps
+     - 104.4 ps
+   * - ``core_clk`` insertion, ``high_rate``
+     - 3.5 ns
+     - 3.483 ns
+     - 3.483 ns
+     - 3.482 ns
+   * - Largest move of an existing ``core_clk`` sink
+     - 5 ps
+     - n/a
+     - 29.4 ps
+     - 13.7 ps (open)
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 300, 7, none set, 0; none set
+     - n/a
+     - 295, 7, 212, 0; 1,425
+     - 256, 7, 183, 0; 1,259
+
+Still open:
+
+- Rate-switch pulse width with delays: 6.1039 ns (ss) and 6.1069 ns (ff)
+  on the ECO layout, 6.1040 and 6.1070 ns on release 1.1, against
+  6.1095 ns.
+- The ECO's clock-sink target: 13.7 ps against 5 ps.
+- The other open items of release 1.1 stand.
+
 Release 1.2
 -----------
 

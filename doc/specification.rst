@@ -851,7 +851,8 @@ Scan          The new registers are scan flops. Each joins the chain of the
               latch is needed and the 16 chains stay.
 Routing       Only the changed nets are routed again, incrementally. The
               other nets keep their wires, except where the router moves
-              one aside to make way.
+              one aside to make way. A tree net that took a new leaf buffer
+              keeps its wire too, and the router joins the new input to it.
 Timing        The release's timing ECO stage, with the start cells held and
               1.0 ns of setup margin (below). A start cell that a resize would
               move keeps its old size.
@@ -868,13 +869,21 @@ survey first loads every net of the trees with 3 fF and measures how far its
 sinks move. Of the nets within 150 um whose latest sink arrives at least
 100 ps before the latest ``core_clk`` sink, the script takes the one whose
 sinks the new buffer's input moves least, with 2 ps per mm of the net's wire
-counted against it, because the router routes a touched clock net anew.
+counted against it. That net keeps its wire: routed anew, the router chose
+other tracks and vias for the whole net, and its sinks moved by up to 29 ps
+(run signoff_04).
 Where no such net is within reach, the nearest one serves and the registers
 move beside their buffer, since their data has a cycle to travel and their
-clock has not. The buffer is then sized (``clkbuf_1``, ``clkbuf_2`` or one of
-three delay buffers) so that its registers see the clock as close as it can
-to the registers on the net's own leaves, and never within half the margin
-of the latest sink. The start's sinks are timed again with estimated wires before
+clock has not. The buffer is then sized (``clkbuf_1``, ``clkbuf_2``,
+``clkbuf_4`` or one of three delay buffers; ``clkinv_1`` or ``clkinv_2`` where
+the net has the other polarity) so that its registers see the clock as close
+as it can to the registers on the net's own leaves, never within half the
+margin of the latest sink, and with at most 150 ps of clock slew at its
+registers at ss with estimated wires. The sign-off holds clock slew to
+150 ps at tt, where slews are about 0.6 times those at ss, so the bound
+leaves room for a routed leaf wire longer than its estimate; sized by
+arrival alone, bank 3's buffer took ``clkbuf_1`` and its register's clock
+pin had 162.5 ps at tt (run signoff_04). The start's sinks are timed again with estimated wires before
 routing and with extracted wires after it.
 
 The bank pulses take the adders' 17-bit sums, so the new paths end in the

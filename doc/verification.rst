@@ -415,7 +415,11 @@ The clock-sink check times both layouts in ``high_rate`` at ss, each with
 its own extraction, and lists the late arrival of the rising edge at every
 register and SRAM clock pin. It fails when an existing ``core_clk`` sink
 moves by more than 5 ps, when a sink is gone, or when a list is empty or
-cannot be read. It was seen to fail on a spoiled input.
+cannot be read. It was seen to fail on a spoiled input. Up to release 1.2
+its make rule passed its verdict through ``tee``, so the stage passed while
+the check printed FAIL (run signoff_04); since release 1.2.1 the stage fails
+with the check, seen on the development layout's 13.7 ps (run
+eco_saturation_02).
 
 The ECO's sign-off configuration (``signoff/gps_correlator_saturation.toml``)
 includes the locked limits and the release's modes, macros, scan and

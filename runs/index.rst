@@ -117,6 +117,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 630,081
+   * - `eco_saturation_02 <eco_saturation_02.rst>`_
+     - 3d91e85, f9545b0
+     - ECO layouts: clock slew of the new leaves, kept tree wires; partial sign-off
+     - +1.050 (sign-off, slew-sized leaves, wires routed anew)
+     - 0
+     - +0.085
+     - 0
+     - not checked
+     - n/a
+   * - `signoff_05 <signoff_05.rst>`_
+     - 333fbca
+     - whole sign-off from a clean checkout of both layouts, release 1.1 SIGNOFF PASS (record compared), ECO SIGNOFF PASS (release 1.2.1)
+     - +1.047 (low_rate +3.13, scan_shift +6.33)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 629,962
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
@@ -136,7 +154,7 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of both configurations from
-``signoff_04`` (release 1.1 rebuilt, and the ECO layout of release 1.2),
-written by the sign-off command's ``--record`` run; the command's record
-check compares later runs with it.
+``signoff.csv`` holds the main figures of both configurations: release 1.1
+rebuilt, written in ``signoff_04`` and compared, equal, in ``signoff_05``;
+the ECO layout of release 1.2.1, written in ``signoff_05``. The sign-off
+command's record check compares later runs with it.

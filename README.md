@@ -15,40 +15,42 @@ results. They were made as a functional ECO on the frozen layout of release
 1.1: the release's RTL, bench and cases stay as they are and `make` rebuilds
 its layout from them, the change is one patch (`eco/saturation_flags.patch`)
 applied to a copy, and a script copies the new logic into the routed
-database. The picture is the ECO's layout.
+database. Release 1.2.1 rebuilds that ECO layout with its new clock leaves
+sized for slew and the touched clock-tree nets' wires kept. The picture is
+the ECO's layout.
 
-<img src="runs/layout.png" width="480" alt="Routed design of release 1.2: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
+<img src="runs/layout.png" width="480" alt="Routed design of release 1.2.1: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-The figures below come from commit 65a3a25 (run `signoff_04` in
+The figures below come from commit 333fbca (run `signoff_05` in
 [runs](runs/index.rst), `make signoff` from a clean checkout, which rebuilt
 release 1.1 and built the ECO on it; see
 [doc/release_notes.rst](doc/release_notes.rst)). Later commits change
 documents, run records, the generated tables and the open-item list only.
-The sign-off command gives **SIGNOFF PASS gps_correlator: 28 passed** on the
-rebuilt release 1.1 and **SIGNOFF FAIL gps_correlator_saturation: 28 passed;
-failed: clocks** on the ECO layout, where one new clock pin has 162.5 ps of
-slew at tt against 150 ps. Every goal of the ECO is met and its frozen check
-passes. The block is **not signed off**: besides that clock pin, the
-rate-switch pulse width with delays misses its limit on both layouts, and
-the ECO's clock sinks move by more than its 5 ps target. All three stand in
-`signoff/pending` (the clock pin's row since this run).
+The sign-off command gives **SIGNOFF PASS gps_correlator: 29 passed** on the
+rebuilt release 1.1, whose figures its record check found equal to the
+recorded ones, and **SIGNOFF PASS gps_correlator_saturation: 29 passed** on
+the ECO layout, with every goal of the ECO met and its frozen check passed.
+The block is **not signed off**: the rate-switch pulse width with delays
+misses its limit on both layouts, and the ECO's clock sinks move by more
+than its 5 ps target. Both stand in `signoff/pending`.
 
-| Target | Limit | Release 1.2 (ECO layout) | Release 1.1 (rebuilt) |
+| Target | Limit | Release 1.2.1 (ECO layout) | Release 1.1 (rebuilt) |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; ECO: no more than 20 ps under release 1.1 | setup slack +1.03 ns | +0.87 ns |
+| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; ECO: no more than 20 ps under release 1.1 | setup slack +1.047 ns | +0.87 ns |
 | Core clock, low rate | 30.547 ns | setup slack +3.13 ns | +3.12 ns |
 | Scan shift | 40 ns | setup slack +6.33 ns | +6.33 ns |
-| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.084 ns (scan shift, ff) | worst +0.081 ns (scan shift, ff) |
+| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.083 ns (scan shift, ff) | worst +0.081 ns (scan shift, ff) |
 | Throughput | 2,560 bin updates per block at high rate, 1,024 at low rate | 2,560 and 1,024 | 2,560 and 1,024 |
-| Size | about 38,000 instances planned, 76,000 ceiling | 45,222 cells synthesized from the patched RTL, 53,245 placed | 45,358 synthesized, 52,956 placed |
-| ECO cells | at most 300 added, none moved, none removed but the 7 the patch replaces | 295 cells added, 7 removed (the gates that the patch replaces), 212 resized in place, 0 moved; 1,425 nets routed again | |
-| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.483 ns high rate, 3.362 ns low rate | 3.483 ns high rate, 3.361 ns low rate |
-| Existing core_clk sinks (ECO) | moved by at most 5 ps | **29.4 ps: open** | |
+| Size | about 38,000 instances planned, 76,000 ceiling | 45,222 cells synthesized from the patched RTL, 53,209 placed | 45,358 synthesized, 52,956 placed |
+| ECO cells | at most 300 added, none moved, none removed but the 7 the patch replaces | 256 cells added, 7 removed (the gates that the patch replaces), 183 resized in place, 0 moved; 1,259 nets routed again | |
+| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.482 ns high rate, 3.361 ns low rate | 3.483 ns high rate, 3.361 ns low rate |
+| Existing core_clk sinks (ECO) | moved by at most 5 ps | **13.7 ps: open** | |
+| Clock slew | 150 ps at tt | 104.4 ps | 104.2 ps |
 | Skew in each domain | 0.6 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns |
 | Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | 0 router violations, 0 DRC markers |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 0.041% (an estimate, see below) | 0.041% |
 | Idle power | 15% of a coarse search's standard-cell power | 9.8% at tt | 9.8% at tt |
-| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.1038 ns (ss) and 6.1069 ns (ff): open** | with delays 6.1040 ns (ss), 6.1070 ns (ff): open |
+| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.1039 ns (ss) and 6.1069 ns (ff): open** | with delays 6.1040 ns (ss), 6.1070 ns (ff): open |
 | Scan | 16 chains | 16 chains of 625 to 629 flops with 4 lockup latches, all flushed | 16 chains of 625 or 626 flops |
 | Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 | coverage 99.6% lines, 98.5% branches; mutants 28 of 30 and 20 of 20 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 115 of 115 | 115 of 115 |
@@ -67,9 +69,14 @@ so sign-off's timing is already flat timing of the whole design.
 - The bank gate's enable holds the coherent path's busy term, registered:
   an `ABORT` in mid-sweep left a write behind the closed gate until the next
   `START` (*Design review*, section Review of the saturation-flag ECO).
-- The new registers hang on leaf buffers of their own, and the timing ECO
-  ran with 1.0 ns of setup margin with every start cell held in place
-  (212 start cells resized in place, none moved, 295 cells added in all).
+- The new registers hang on leaf buffers of their own, sized to the
+  arrival of their neighbours and to at most 150 ps of clock slew at ss
+  (release 1.2.1); the tree nets that feed them keep their wires, and the
+  router joins the buffers' inputs to them (release 1.2.1, runs
+  eco_saturation_02 and signoff_05).
+- The timing ECO ran with 1.0 ns of setup margin with every start cell held
+  in place (183 start cells resized in place, none moved, 256 cells added in
+  all).
 - Ports, pins, clocks, modes, constraints and crossings are those of release
   1.1. The hand-off views (`build/saturation/handoff`) and the tables of the
   integration notes describe the ECO layout.
@@ -82,21 +89,19 @@ which `make` applies to a copy in `build/saturation/src`.
 
 ## What is open
 
-- **A new clock pin's slew**: the clock pin of bank 3's clip register has
-  162.5 ps of slew at tt against 150 ps (sign-off's clock check). Its leaf
-  buffer was sized by arrival alone and took `clkbuf_1`; the sizing must
-  also hold the slew.
-- **Rate-switch pulse width with delays**, on both layouts: 6.1038 ns (ss) and 6.1069 ns (ff) on
+- **Rate-switch pulse width with delays**, on both layouts: 6.1039 ns (ss) and 6.1069 ns (ff) on
   the ECO layout, 6.1040 ns (ss) and 6.1070 ns (ff) on release 1.1, against
   6.1095 ns, after three designs of the switch path (run rate_switch_timed).
   The limit is exactly half the period of an ideal 50% source. Without
   delays it passes.
 - **Clock sinks of the ECO**: existing core_clk sinks move by up to
-  29.4 ps against the ECO's 5 ps. Every sink moves by about 4.5 ps as the
-  rerouted nets pass the clock switch's root net, and the registers under
-  the tree nets that took the new leaf buffers by up to 29 ps, because the
-  router routes a touched net anew. Insertion stays under 3.5 ns.
-- The core_clk insertion margin is small in high rate (17 ps on both layouts).
+  13.7 ps against the ECO's 5 ps (1,170 of 8,777 beyond 5 ps, median
+  0.9 ps). The registers under the twelve tree nets that took a new leaf
+  buffer move by +3.3 to +13.2 ps with the buffer's input and the stub that
+  the router joins to the kept wire; under the two flags' parent net the
+  move is twice its estimate, and that stub was not traced. Insertion stays
+  under 3.5 ns.
+- The core_clk insertion margin is small in high rate (17 ps on release 1.1, 18 ps on the ECO layout).
 - Hold at the fast corner in scan shift is +0.081 ns.
 - Mutant survivors: a lane clock gate's test enable stuck at 1 and the dump
   unit's `sequence_bin` without reset (both release 1.1,
@@ -131,7 +136,7 @@ checks and its sign-off, and meanwhile builds the ECO layout (`make
 saturation`), runs the own checks on it (`make saturation-checks`: the
 release's, the clock-sink check and the equivalence of the ECO netlist with
 the patched RTL) and the ECO's sign-off (`signoff/gps_correlator_saturation.toml`),
-in about 147 minutes. `make saturation-tables RUN=name` then writes the tables
+in about 135 minutes. `make saturation-tables RUN=name` then writes the tables
 of the integration notes from the ECO layout into `doc/tables`.
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts
