@@ -8,7 +8,7 @@ Release 1.2.1 rebuilds the ECO layout of release 1.2 with two changes to
 how its new registers are clocked. It is built from commit 333fbca, and
 ``make signoff`` from a clean checkout of that commit built and judged both
 layouts (run signoff_05). Later commits change only documents, run
-records, the generated tables and the open-item list. The patch, the RTL,
+records, the generated tables, the open-item list and the CI script. The patch, the RTL,
 the bench and the cases are those of release 1.2. Release 1.1, rebuilt,
 gives SIGNOFF PASS again, now with its record check comparing the run with
 the recorded figures (24 of 24 equal). The ECO's own configuration gives

@@ -25,7 +25,8 @@ The figures below come from commit 333fbca (run `signoff_05` in
 [runs](runs/index.rst), `make signoff` from a clean checkout, which rebuilt
 release 1.1 and built the ECO on it; see
 [doc/release_notes.rst](doc/release_notes.rst)). Later commits change
-documents, run records, the generated tables and the open-item list only.
+documents, run records, the generated tables, the open-item list and the CI
+script (which now installs missing system packages) only.
 The sign-off command gives **SIGNOFF PASS gps_correlator: 29 passed** on the
 rebuilt release 1.1, whose figures its record check found equal to the
 recorded ones, and **SIGNOFF PASS gps_correlator_saturation: 29 passed** on
