@@ -17,9 +17,10 @@ Verdicts:
 Release 1.1, rebuilt
 --------------------
 
-The rebuilt layout gives release 1.1's figures again: the record check
-passed, every main figure within 2% of ``runs/signoff.csv``, and the own
-checks gave what signoff_03 gave, with the same miss of the timed
+The rebuilt layout gives release 1.1's figures again: its main figures equal
+those of ``runs/signoff.csv`` from signoff_03 (the run's ``--record`` record
+check wrote them and compared nothing; signoff_05 compared them, 24 of 24
+equal), and the own checks gave what signoff_03 gave, with the same miss of the timed
 rate-switch pulse (6.1040 ns at ss, 6.1070 ns at ff).
 
 The ECO
