@@ -312,27 +312,21 @@ check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	done
 	python3 flow/check_clocks.py $(FINAL_DIR)
 
-# The own checks and the whole sign-off on the final layout, then the same
-# for the layout of the saturation-flag ECO, which is built and checked
-# while the release's sign-off runs. Every one runs even when an earlier one
-# fails, and the target fails if any did. Each sign-off takes most of an
-# hour, so it writes only to its log and report, and a lock keeps to one run
-# of each at a time. SIGNOFF_ARGS=--record renews the figures in runs/ after
-# a change that moves them.
+# The own checks and the whole sign-off on the final layout. Every check
+# runs even when an earlier one fails, and the target fails if any did. The
+# sign-off takes most of an hour, so it writes only to its log and report,
+# and a lock keeps to one run at a time. SIGNOFF_ARGS=--record renews the
+# figures in runs/ after a change that moves them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	status=0; \
 	$(MAKE) --no-print-directory -k views own-checks check-clocks check-chains || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	rm -f $(SIGNOFF_OUT)/whole.status; \
-	{ flock --nonblock $(SIGNOFF_OUT)/whole.lock \
-	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
-	    > $(SIGNOFF_OUT)/whole.log 2>&1; echo $$? > $(SIGNOFF_OUT)/whole.status; } & \
-	$(MAKE) --no-print-directory saturation-signoff || status=1; \
-	wait; \
+	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
+	  > $(SIGNOFF_OUT)/whole.log 2>&1 || status=1; \
 	tail -n 5 $(SIGNOFF_OUT)/whole.log; \
-	test "$$(cat $(SIGNOFF_OUT)/whole.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 clean:
@@ -354,7 +348,7 @@ cases-check: cases
 	git diff --exit-code -- tests/cases
 
 model-test:
-	$(PYTEST) model scripts/test_eco_cones.py
+	$(PYTEST) model
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
@@ -363,7 +357,7 @@ early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the checks of every landing
-ci: model-test cases-check function saturation-function portable sync-delay place check-floorplan check-chains early equivalence
+ci: model-test cases-check function portable sync-delay place check-floorplan check-chains early equivalence
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -376,8 +370,3 @@ include flow/views.mk
 
 # Reports for the handover: power and clock insertion by pin
 include scripts/handoff_reports.mk
-
-# Release 1.2: the saturation flags as an ECO on this layout, with the
-# equivalence checker's proof of each cut point
-include tools/eco_proof.mk
-include flow/saturation.mk

@@ -12,10 +12,9 @@ The tables of pins, clock insertion, scan chains, power and the views'
 timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
-they are kept with the notes. From release 1.2 on they describe the ECO
-layout, and ``make saturation-tables RUN=name`` writes them into
-``doc/tables`` from it. Figures in the text that do not come from those
-tables name their run.
+they are kept with the notes. The tables in this tree describe the layout
+of release 1.2.1, until release 2.0 writes its own. Figures in the text that
+do not come from those tables name their run.
 
 Release 1.2
 -----------
@@ -32,8 +31,12 @@ ones, which keep their places, the new registers have clock leaf buffers of
 their own and join the existing 16 chains, and only the changed nets were
 routed again. Clock insertion, chain lengths, power and the views' timing
 therefore move a little, and the tables on this page are those of the ECO
-layout. Its views are in ``build/saturation/handoff/``, and its reports and
-tables in ``build/saturation/reports/``.
+layout. A checkout of commit 333fbca builds that layout, with its views in
+``build/saturation/handoff/`` and its reports and tables in
+``build/saturation/reports/``.
+
+From release 2.0 on the flags are part of the RTL and the layout is built
+from it anew, on the same outline, pins, macro places and power grid.
 
 Pins
 ----
@@ -284,9 +287,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into
-``build/handoff/`` and reads each of them back. For release 1.2,
-``make saturation-checks`` writes and reads back the same views of the ECO
-layout in ``build/saturation/handoff/``.
+``build/handoff/`` and reads each of them back.
 
 ==================================  ============================================================
 File                                Contents

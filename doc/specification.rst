@@ -749,8 +749,8 @@ use met1 to met4. Static IR drop must stay within 3% per rail, with each SRAM
 taken at 4 mW active (40 mW for the ten). This is the share of the block in
 the chip budget (*Integration*, section Power).
 
-Saturation flags (release 1.2)
-------------------------------
+Saturation flags
+----------------
 
 Release 1.2 adds two flags to ``STATUS`` word 0 (*Interface*, section Result
 packets). Bit 11 is set when a read-modify-write of a coherent bank clipped
@@ -762,7 +762,7 @@ at 65,535 tie, so the two peaks of the window come in no particular order.
 Both follow from a strong signal or a small ``dump_shift``, and with the
 flags the software can lower the gain or raise the shift and search again.
 
-The clip conditions come from the adders that release 1.1 already has. Each
+The clip conditions come from the saturating adders. Each
 bank accumulator registers a clip pulse in the cycle after a write whose
 17-bit I or Q sum left the 16-bit range. The first write of an interval reads
 nothing and never clips. The dump unit keeps a bit beside ``stage5_power``
@@ -775,8 +775,7 @@ OR of the eight bank pulses sets bit 11, and the dump pulse sets bit 12. The
 flags are set outside a search too, because a write that completes after an
 ``ABORT`` belongs to the aborted search. The decoder executes a ``START`` at
 least seven cycles after an ``ABORT``, and an assertion checks that the
-coherent path and the dump have drained by then. The patch adds these
-registers:
+coherent path and the dump have drained by then. These registers hold them:
 
 ==================================  ====================  =====  =========  ===================================================
 Register                            Unit                  Count  Clock      Loads
@@ -794,9 +793,8 @@ Register                            Unit                  Count  Clock      Load
 ==================================  ====================  =====  =========  ===================================================
 
 All but ``stage5_power_clip`` are cleared by the core reset.
-``result_formatter`` puts the flags into bits 11 and 12. No port, clock,
-memory, crossing or mode changes, so the constraints, the crossings and the
-pin plan of release 1.1 stand.
+``result_formatter`` puts the flags into bits 11 and 12. They add no port,
+clock, memory, crossing or mode.
 
 The pulse registers are on gated clocks, so each gate must give the edge that
 captures a pulse and the edge that returns it to zero. A pulse held at 1
@@ -804,11 +802,11 @@ behind a closed gate would otherwise set the next search's flag after
 ``START`` had cleared it (*Design review*, section Review of the
 saturation-flag ECO, row E1). The dump gate already gives both edges, because
 its enable holds ``dump_busy``, which covers ``sum_write`` and so the pulse
-beside it, and an ``ABORT`` clears the pulse. The bank gate did not, and this
-is the one change of the design against its plan. An ``ABORT`` in mid-sweep
+beside it, and an ``ABORT`` clears the pulse. The bank gate needs more, and
+this is the one change of the design against its plan. An ``ABORT`` in mid-sweep
 leaves lane results in flight. The one that leaves its lane in the cycle the
 ``ABORT`` arrives passes the crossbar after that and is written after
-``wake_history`` has run out. With the enable of release 1.1 that pending
+``wake_history`` has run out. With the bank gate's first enable that pending
 write, and its clip pulse, waited behind the closed gate for the next
 ``START``, and the new search read bit 11 set although it never clipped. The
 bank gate's enable now also holds the coherent-busy term (a lane pipeline,
@@ -819,92 +817,11 @@ before the clock tree. The coherent path is busy from inside the search on,
 so the registered term is already high when the other terms fall, and its
 cycle of delay gives the edge that returns the last pulse to zero.
 
-The ECO is made on the routed database of release 1.1, which ``make``
-rebuilds from the frozen sources as before. Every RTL, model and bench change
-is in one patch (``eco/saturation_flags.patch``), and ``make saturation``
-builds the ECO layout in these steps:
-
-============  ===================================================================
-Step          Work
-============  ===================================================================
-Sources       The frozen RTL, bench, model, cases and design description are
-              copied to ``build/saturation/src`` and patched there. The patch
-              must apply with no reject, offset or fuzz. The patched model then
-              writes the cases that the patched bench reads.
-Synthesis     The patched RTL goes through the release's synthesis script and
-              floorplan.
-Cones         Registers are matched by name between the frozen routed netlist
-              and the patched netlist, and a random simulation gives every net
-              a signature. The fan-in cone of each new or changed register is
-              copied back to the first nets that equal a frozen net (the cut
-              points), and the equivalence checker proves each cut whose names
-              differ. A disproved cut is dropped and the cones are planned
-              again. The frozen gates that a changed register no longer reads
-              are removed. An unproved cut or more than 300 cells fails the step.
-Placement     Each new cell is placed at the median of the cells that it connects
-              to and legalized with every start cell locked. Where a cut net has
-              buffered copies, a pin takes the nearest.
-Clock         The new registers get leaf buffers of their own (below).
-Scan          The new registers are scan flops. Each joins the chain of the
-              nearest register on its own clock tree whose successor in the
-              chain is on that tree too, and goes between the two, so no lockup
-              latch is needed and the 16 chains stay.
-Routing       Only the changed nets are routed again, incrementally. The
-              other nets keep their wires, except where the router moves
-              one aside to make way. A tree net that took a new leaf buffer
-              keeps its wire too, and the router joins the new input to it.
-Timing        The release's timing ECO stage, with the start cells held and
-              1.0 ns of setup margin (below). A start cell that a resize would
-              move keeps its old size.
-Finish        Fill, GDS, chain check, extraction of both corners and the
-              hand-off views, as for the release.
-============  ===================================================================
-
-The new clock sinks are the main hazard. One more sink on an existing leaf
-moves that leaf's sinks by 1.5 to 2.5 ps per fF, so a clock pin and a few
-microns of wire would already move them by more than the 5 ps allowed. Each
-group of new registers (within 60 um) therefore gets a leaf buffer of its
-own, beside the leaf buffers of a tree net that drives leaf buffers now. A
-survey first loads every net of the trees with 3 fF and measures how far its
-sinks move. Of the nets within 150 um whose latest sink arrives at least
-100 ps before the latest ``core_clk`` sink, the script takes the one whose
-sinks the new buffer's input moves least, with 2 ps per mm of the net's wire
-counted against it. That net keeps its wire: routed anew, the router chose
-other tracks and vias for the whole net, and its sinks moved by up to 29 ps
-(run signoff_04).
-Where no such net is within reach, the nearest one serves and the registers
-move beside their buffer, since their data has a cycle to travel and their
-clock has not. The buffer is then sized (``clkbuf_1``, ``clkbuf_2``,
-``clkbuf_4`` or one of three delay buffers; ``clkinv_1`` or ``clkinv_2`` where
-the net has the other polarity) so that its registers see the clock as close
-as it can to the registers on the net's own leaves, never within half the
-margin of the latest sink, and with at most 150 ps of clock slew at its
-registers at ss with estimated wires. The sign-off holds clock slew to
-150 ps at tt, where slews are about 0.6 times those at ss, so the bound
-leaves room for a routed leaf wire longer than its estimate; sized by
-arrival alone, bank 3's buffer took ``clkbuf_1`` and its register's clock
-pin had 162.5 ps at tt (run signoff_04). The start's sinks are timed again with estimated wires before
-routing and with extracted wires after it.
-
-The bank pulses take the adders' 17-bit sums, so the new paths end in the
-adders' carry, where the release's critical path into the banks ends. They
-bind the ECO's setup, and the timing ECO repairs them with 1.0 ns of setup
-margin, which resizes cells of the adders in place. The ECO has its own targets, held by its sign-off configuration and
-by the clock-sink check (*Verification*, section Saturation-flag ECO):
-
-================================================  ==========================================
-Target                                            Limit
-================================================  ==========================================
-Start cells moved                                 none
-Start cells removed                               at most 7, the gates of the bank gate's
-                                                  enable and of the two ``STATUS`` bits that
-                                                  the patch replaces
-Cells added                                       at most 300
-Move of an existing ``core_clk`` sink             at most 5 ps, ``high_rate`` at ss
-Setup, ``high_rate`` at ss                        at least +0.85 ns, 20 ps below release 1.1
-Hold                                              met in every mode
-The specification's limits                        as for release 1.1
-================================================  ==========================================
+Release 1.2 added the flags as a functional ECO on the routed layout of
+release 1.1, with the RTL change as a patch applied to a copy of the frozen
+sources and the new logic copied into the routed database (*Release notes*,
+releases 1.2 and 1.2.1). From release 2.0 on they are part of the RTL, and
+the layout is built from it like the rest of the design.
 
 Verification
 ------------

@@ -339,16 +339,13 @@ Two mutants survive, and neither changes anything that the ports show:
   or bin 0) and is read only while the dump sequence is active, so its reset
   value is never used.
 
-Saturation-flag ECO
--------------------
+Saturation flags
+----------------
 
-Release 1.2 is verified on the patched copy of the frozen sources in
-``build/saturation/src`` (*Specification*, section Saturation flags). The
-patched bench reads its cases from the copy (``+cases=``), and the release's
-bench and cases are not changed. The patched model predicts both flags in
-every ``STATUS``, so the release's noncoherent saturation case now reads
-bit 12 set, and its other cases read both bits zero. The patch adds these
-segments to the runs:
+The model predicts both flags in every ``STATUS``, so the noncoherent
+saturation case reads bit 12 set, and the other cases read both bits zero
+outside the segments below (*Specification*, section Saturation flags).
+These segments of the runs exercise the flags:
 
 ===================================  ====================================================================
 Run                                  New segments
@@ -369,8 +366,8 @@ Run                                  New segments
                                      cleared by ``rst_n``, with a ``STATUS`` as the first access
 ===================================  ====================================================================
 
-The RTL of the patched copy holds five more assertions in
-``correlator_core``, which every RTL run checks:
+Five assertions in ``correlator_core``, which every RTL run checks, hold
+the flags and their gates:
 
 - a lane result in the crossbar or a bank, or a bank pulse, never meets a
   closed bank gate, and a dump pulse never a closed dump gate,
@@ -380,52 +377,7 @@ The RTL of the patched copy holds five more assertions in
 With ``coherent_hold`` taken out of the bank gate's enable the bench fails
 on the ``ABORT`` in a sweep, where the next search reads bit 11 set.
 
-The checks of the ECO:
-
-=========================================  ==============================================================
-Check                                      What it does
-=========================================  ==============================================================
-``make saturation-function``               ``make saturation-patch``, then the sign-off's lock, design
-                                           and bench checks on the patched copy (in CI)
-``make saturation-patch``                  The patch applies to the frozen sources with no reject,
-                                           offset or fuzz, tried as a dry run first. Seen to fail on a
-                                           changed frozen line and on a patch shifted by one line
-Model tests                                ``python3 -m pytest model`` in the patched copy: clips at and
-                                           past each limit, the first write of an interval, intervals
-                                           with no correlated block, bins 2046 and 2047, the flags
-                                           through ``START``, ``ABORT`` and resets, and the steered
-                                           blocks and windows of the cases
-Mutants                                    The sign-off's mutants, drawn on the patched design
-Cut proofs                                 The equivalence checker proves every cut point of the cone
-                                           step whose names differ. A disproved cut is dropped and the
-                                           cones are planned again, and an undecided proof fails the step
-Equivalence                                The sign-off's equivalence of the ECO netlist with the patched
-                                           RTL
-``make saturation-checks``                 The release's own checks on the ECO layout with the patched
-                                           RTL, bench and cases: rate switch without delays and with the
-                                           delays of both corners, four-state reset, random synchronizer
-                                           delay, scan flush, idle power, skew and insertion, and the
-                                           walk of the 16 chains, then the clock-sink check
-``make saturation-sinks``                  The clock-sink check alone
-``make saturation-signoff``                ``make saturation-checks`` and the ECO's sign-off, also run by
-                                           ``make signoff`` after the release's
-=========================================  ==============================================================
-
-The clock-sink check times both layouts in ``high_rate`` at ss, each with
-its own extraction, and lists the late arrival of the rising edge at every
-register and SRAM clock pin. It fails when an existing ``core_clk`` sink
-moves by more than 5 ps, when a sink is gone, or when a list is empty or
-cannot be read. It was seen to fail on a spoiled input. Up to release 1.2
-its make rule passed its verdict through ``tee``, so the stage passed while
-the check printed FAIL (run signoff_04); since release 1.2.1 the stage fails
-with the check, seen on the development layout's 13.7 ps (run
-eco_saturation_02).
-
-The ECO's sign-off configuration (``signoff/gps_correlator_saturation.toml``)
-includes the locked limits and the release's modes, macros, scan and
-crossings, and reads the patched design, its synthesized netlist and the ECO
-layout. Its ``[frozen]`` table starts from the release's final DEF and keeps
-the pins, pin order, outline, placement and clock tree, except for the new
-cells, the thirteen new registers and the seven gates that the patch
-replaces. Its goals are the ECO's targets (*Specification*, section
-Saturation flags) but the sink move, which the clock-sink check holds.
+Release 1.2 was verified the same way on a patched copy of the frozen
+sources, with checks of its own for the ECO (the patch, the cut-point proofs
+and the move of the existing clock sinks), which retired with the ECO and
+stand in the documents of commit 333fbca.

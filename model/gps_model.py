@@ -124,6 +124,33 @@ def code_shift(offset, code_rate):
     return (offset * to_signed32(code_rate)) >> 32
 
 
+def steered_block(prn, phase, offset, i_dot, q_dot):
+    """Sample codes of block offset of a search that give the bin at code phase
+    phase the dot products i_dot and q_dot (even, -96 to 96)."""
+    assert i_dot % 2 == 0 and q_dot % 2 == 0 and max(abs(i_dot), abs(q_dot)) <= 96
+    samples = np.arange(64, dtype=np.int64)
+    chips = ((64 * offset + samples + 8 * phase) // 16) % CODE_CHIPS
+    reference = replica(prn)[chips]
+
+    # Each of the 32 I and 32 Q terms r * I or r * Q is 3, 1, -1 or -3
+    def terms(total):
+        values = [3] * 32
+        deficit = 96 - total
+        for index in range(32):
+            step = min(6, deficit)
+            values[index] -= step
+            deficit -= step
+        return values
+
+    products = np.zeros(64, dtype=np.int64)
+    products[samples % 2 == 0] = terms(i_dot)
+    products[samples % 2 == 1] = terms(q_dot)
+    mixed = products * reference
+    # Undo the fs/4 mix: I = x, -x and Q = -x, x at positions 0, 2 and 1, 3
+    values = np.where((samples % 4 == 0) | (samples % 4 == 3), mixed, -mixed)
+    return (np.where(values < 0, 2, 0) | np.where(np.abs(values) == 3, 1, 0)).astype(np.int64)
+
+
 def partial_sums(prn, phase, code_rate, doppler, bins, offset, in_phase, quadrature):
     """Rotated partial sums of one window's bins for one block of a search."""
     phases = (phase + np.arange(bins, dtype=np.int64) + code_shift(offset, code_rate)) % CODE_PHASES
@@ -142,9 +169,18 @@ def saturate16(values):
     return np.clip(values, -32768, 32767)
 
 
+def clips16(values):
+    """True where a sum left the 16-bit signed range; reaching a limit is no clip."""
+    return (values > 32767) | (values < -32768)
+
+
 def dump_power(coherent_i, coherent_q, dump_shift):
     power = (coherent_i * coherent_i + coherent_q * coherent_q) >> dump_shift
     return np.minimum(power, 65535)
+
+
+def power_clips(coherent_i, coherent_q, dump_shift):
+    return ((coherent_i * coherent_i + coherent_q * coherent_q) >> dump_shift) > 65535
 
 
 def two_peaks(sums):
@@ -317,10 +353,27 @@ class SearchResult:
         self.correlated = 0
         self.intervals = 0
         self.overrun = False
+        self.coherent_clip_blocks = []
+        self.noncoherent_clip_intervals = []
+        self.dump_clip_bins = {}
         self.packets = []
         self.peak_bins = {}
         self.coherent_i = None
         self.coherent_q = None
+
+    @property
+    def coherent_clip(self):
+        """STATUS bit 11: some read-modify-write of a used bin clipped I or Q."""
+        return bool(self.coherent_clip_blocks)
+
+    @property
+    def noncoherent_clip(self):
+        """STATUS bit 12: some dump clipped a used bin's P or N."""
+        return bool(self.noncoherent_clip_intervals)
+
+    @property
+    def flags(self):
+        return (self.coherent_clip, self.noncoherent_clip)
 
 
 def run_search(plan, start, blocks, discards=(), previous=None, tag=0):
@@ -345,6 +398,7 @@ def run_search(plan, start, blocks, discards=(), previous=None, tag=0):
             result.correlated += 1
             in_phase, quadrature = mix(sample_values(blocks[block]))
             offset = block - start
+            clipped = False
             for _, window, base in plan.entries:
                 i_part, q_part = partial_sums(window.prn, window.phase, window.code_rate,
                                               window.doppler, window.bins, offset,
@@ -354,20 +408,33 @@ def run_search(plan, start, blocks, discards=(), previous=None, tag=0):
                     coherent_i[span] = i_part
                     coherent_q[span] = q_part
                 else:
-                    coherent_i[span] = saturate16(coherent_i[span] + i_part)
-                    coherent_q[span] = saturate16(coherent_q[span] + q_part)
+                    sum_i = coherent_i[span] + i_part
+                    sum_q = coherent_q[span] + q_part
+                    clipped |= bool(clips16(sum_i).any() or clips16(sum_q).any())
+                    coherent_i[span] = saturate16(sum_i)
+                    coherent_q[span] = saturate16(sum_q)
+            if clipped:
+                result.coherent_clip_blocks.append(block)
             first = False
         result.coherent_i = coherent_i
         result.coherent_q = coherent_q
         power = dump_power(coherent_i, coherent_q, config.dump_shift)
+        clipped = power_clips(coherent_i, coherent_q, config.dump_shift)
+        used = np.zeros(BIN_ADDRESSES, dtype=bool)
         for _, window, base in plan.entries:
             span = slice(base, base + window.bins)
+            used[span] = True
             if interval == 0:
                 result.noncoherent[span] = power[span]
             else:
-                result.noncoherent[span] = np.minimum(result.noncoherent[span] + power[span],
-                                                      65535)
+                total = result.noncoherent[span] + power[span]
+                clipped[span] |= total > 65535
+                result.noncoherent[span] = np.minimum(total, 65535)
             result.written[span] = True
+        clipped &= used
+        if clipped.any():
+            result.noncoherent_clip_intervals.append(interval)
+            result.dump_clip_bins[interval] = [int(address) for address in np.flatnonzero(clipped)]
         result.intervals += 1
     if config.mode == 0:
         # The coarse dump covers the whole last group, and reads 2046 and 2047 as zero
@@ -460,6 +527,8 @@ class Correlator:
         self.counters_known = False
         self.last_mode = 0
         self.search = None
+        self.flags = (False, False)
+        self.prediction = None
 
     @property
     def busy(self):
@@ -524,6 +593,7 @@ class Correlator:
         self.search = (SearchPlan(self.config, self.windows, self.lanes), start, tag)
         self.last_mode = self.config.mode
         self.counters_known = False
+        self.prediction = None
         return []
 
     def _read_bins(self, tag, word):
@@ -539,13 +609,25 @@ class Correlator:
                          | (0xFFFF0000 if self.known[pair + 1] else 0))
         return [Expected(words, masks)]
 
-    def status(self, tag, overrun_known=True, rate_known=True, armed=False):
+    def predict(self, result):
+        """Results that the running search will end with, as far as its flags go."""
+        self.prediction = result
+
+    def running_flags(self):
+        """Flags of the running search: a bit that the whole search never sets reads 0."""
+        if self.prediction is None:
+            return (None, None)
+        return tuple(False if not flag else None for flag in self.prediction.flags)
+
+    def status(self, tag, overrun_known=True, rate_known=True, armed=False, flags=None):
         """STATUS as far as it is known; the bench checks the block number live.
 
         armed says that the running search has surely not reached its start
-        block, so its counters still read zero.
+        block, so its counters and flags still read zero. flags gives bits 11
+        and 12 where the caller knows better than the model (None for a bit
+        that can read either way).
         """
-        mask0 = 0xFF000000 | 0x00FF0000 | 0x400 | 0x200 | 0x100 | 0xF
+        mask0 = 0xFF000000 | 0x00FF0000 | 0xE000 | 0x1000 | 0x800 | 0x400 | 0x200 | 0x100 | 0xF0 | 0xF
         rate_ack = 1 if self.rate == "high" else 0
         counters = self.last if self.counters_known else None
         if self.busy and armed:
@@ -560,12 +642,23 @@ class Correlator:
         else:
             mode = self.last_mode
             states = [STATE_IDLE]
+        if flags is None:
+            if self.busy and armed:
+                flags = (False, False)
+            elif self.busy:
+                flags = self.running_flags()
+            else:
+                flags = self.flags
+        for bit, flag in zip((0x800, 0x1000), flags):
+            if flag is None:
+                mask0 &= ~bit
         overrun = counters.overrun if counters is not None else False
         if counters is None or not overrun_known:
             mask0 &= ~0x100
         if not rate_known:
             mask0 &= ~0x200
-        word0 = (BANKS << 24) | (self.lanes << 16) | (mode << 10) | (rate_ack << 9) | (int(overrun) << 8)
+        word0 = (BANKS << 24) | (self.lanes << 16) | (int(bool(flags[1])) << 12)
+        word0 |= (int(bool(flags[0])) << 11) | (mode << 10) | (rate_ack << 9) | (int(overrun) << 8)
         if self.busy and armed:
             word0 |= STATE_ARMED
         words = [header(RES_STATUS, tag, 6), word0, 0]
@@ -590,6 +683,8 @@ class Correlator:
         self.known = self.known | result.written
         self.last = result
         self.counters_known = True
+        self.flags = result.flags
+        self.prediction = None
         self.search = None
 
     def finish_search(self, blocks, discards=()):
@@ -597,8 +692,14 @@ class Correlator:
         self.complete(result)
         return result
 
-    def abort(self):
-        """ABORT of a running search: banks and counters become undefined."""
+    def abort(self, flags=None):
+        """ABORT of a running search: banks and counters become undefined.
+
+        Writes in flight may still set a flag, so a flag is known only where
+        the whole search could never set it, or where flags says so.
+        """
+        self.flags = self.running_flags() if flags is None else flags
+        self.prediction = None
         self.search = None
         self.known[:] = False
         self.counters_known = False

@@ -7,6 +7,8 @@ import math
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, HOST_PERIOD_NS,
@@ -14,9 +16,11 @@ from bench_script import (BLOCK_NS, CALL_RANDOM_TRAFFIC, CALL_RESET_SWEEP, HOST_
                           SWEEP_HANDOFF, SWEEP_RATE, SWEEP_STATUS, VALID_ALWAYS, VALID_RANDOM,
                           Script)
 from gps_model import (BIN_ADDRESSES, CODE_PHASES, LANES, MASK32, OP_ABORT, OP_START, OP_STATUS,
-                       OP_WINDOW, STATE_DUMPING, STATE_IDLE, STATE_REPORTING, Config, Correlator,
-                       Expected, SearchPlan, Window, abort_words, config_words, header,
-                       read_bins_words, run_search, start_words, status_words, window_words)
+                       OP_WINDOW, STATE_CORRELATING, STATE_DUMPING, STATE_IDLE, STATE_REPORTING,
+                       Config, Correlator, Expected, SearchPlan, Window, abort_words,
+                       config_words, discarded_blocks, header, read_bins_words, run_search,
+                       start_words, status_words, steered_block, sweep_cycles,
+                       window_words)
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word, true_bin
 
 COMMAND = "make cases (python3 model/make_cases.py)"
@@ -111,12 +115,19 @@ class Run:
         assert not responses, f"{self.name}: START at block {self.block} refused"
         self.plan = plan
         self.search_end = end_block(plan, start, self.rate)
+
+        # The flags of a search that drops no block are known from its START on
+        if not discarded_blocks(plan, start, self.rate):
+            self.model.predict(self.model.search_result(self.script.block_data()))
         return plan
 
     def expect_peaks(self, discards=()):
         """The running search's PEAKS are expected from here on; the model ends
         the search at done()."""
-        self.pending = self.model.search_result(self.script.block_data(), discards)
+        if self.model.prediction is not None and not discards:
+            self.pending = self.model.prediction
+        else:
+            self.pending = self.model.search_result(self.script.block_data(), discards)
         for packet in self.pending.packets:
             self.script.expect(Expected(packet), search=True)
         self.bound_peaks()
@@ -243,6 +254,191 @@ def spread_windows(satellites, start, sizes):
 def code_phase_for(start, half_chips, code_rate=0.0):
     """Code phase in samples that puts a signal at half_chips in a search from start."""
     return 64 * start - 8 * half_chips / (1.0 + code_rate)
+
+
+def partial_of(dot):
+    """Partial sum of a dot product with no Doppler rotation."""
+    return (dot * 127 + 64) >> 7
+
+
+def dots_reaching(total, count, free=6):
+    """count dot products of one sign, full scale but for the last free ones,
+    whose partial sums add up to total exactly."""
+    full = 96 if total > 0 else -96
+    choices = [dot for dot in range(-96, 97, 2) if dot * full >= 0]
+    free = min(free, count)
+
+    # Sums that the last blocks can reach, with the dots of each
+    reach = {0: []}
+    for _ in range(free):
+        reach = {value + partial_of(dot): dots + [dot]
+                 for value, dots in reach.items() for dot in choices}
+    rest = total - partial_of(full) * (count - free)
+    if rest not in reach:
+        raise ValueError(f"no dot products give {total} in {count} blocks")
+    return [full] * (count - free) + reach[rest]
+
+
+class SteeredSource:
+    """Samples that give one code phase chosen dot products in each block of a
+    search; dots maps a block offset to its (I, Q) pair, (0, 0) where absent."""
+
+    def __init__(self, prn, phase, start, dots):
+        self.prn = prn
+        self.phase = phase
+        self.start = start
+        self.dots = dots
+
+    def block(self, number):
+        i_dot, q_dot = self.dots.get(number - self.start, (0, 0))
+        return steered_block(self.prn, self.phase, number - self.start, i_dot, q_dot)
+
+
+# Sixteen 4-bin windows on one code phase, whose bin 3 it is. Lane k sweeps
+# bins 256 k to 256 k + 7 and writes bank (j + k) mod 8 with its bin j, so the
+# last write of every bank in every sweep is to a bin on that code phase.
+CLIP_PRN = 13
+CLIP_PHASE = 1203
+CLIP_BIN = 3
+
+
+def clip_windows():
+    return {index: Window(CLIP_PRN, CLIP_PHASE - CLIP_BIN, 0, 0, 4) for index in range(16)}
+
+
+def limit_dots(blocks, i_limit, q_limit, after):
+    """Dots that bring I and Q to i_limit and q_limit exactly in blocks
+    blocks, followed by the blocks of after."""
+    pairs = list(zip(dots_reaching(i_limit, blocks), dots_reaching(q_limit, blocks)))
+    return dict(enumerate(pairs + list(after)))
+
+
+def chip_block(number, seed):
+    """Samples of +-3 whose I and Q signs are random from chip to chip. At
+    dump_shift 0 many coarse bins then pass 65535 within a few blocks, spread
+    over the whole dump."""
+    generator = np.random.default_rng([seed, number])
+    signs = generator.choice([-1, 1], (2, 4))
+    samples = np.arange(64)
+    products = np.where(samples % 2 == 0, 3 * signs[0][samples // 16], 3 * signs[1][samples // 16])
+    values = np.where((samples % 4 == 0) | (samples % 4 == 3), products, -products)
+    return np.where(values < 0, 3, 1).astype(np.int64)
+
+
+class ChipSource:
+    def __init__(self, seed):
+        self.seed = seed
+
+    def block(self, number):
+        return chip_block(number, self.seed)
+
+
+def quiet_search(run):
+    """A search on the clip windows that never clips, although its first write
+    of each interval may land on sums left at the limits. Its STATUS reads both
+    flags zero from the START on."""
+    config = Config(coherent_blocks=1, noncoherent_count=2, mode=1, dump_gap_blocks=1,
+                    dump_shift=2)
+    run.configure(config, clip_windows())
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    source = SteeredSource(CLIP_PRN, CLIP_PHASE, start, {offset: (96, -96) for offset in range(4)})
+    run.start(start, source)
+    run.status(armed=True)
+    result = run.finish()
+    assert not result.coherent_clip and not result.noncoherent_clip
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(0, 8)
+    run.drain()
+
+
+# Sixteen 8-bin windows, window w with the clip code phase at its bin w mod 8.
+# Lane k sweeps bins 256 k to 256 k + 15 and has that phase at sweep steps k
+# and k + 8, so at every step of the sweep one lane writes a bin that clips.
+def staggered_windows():
+    return {index: Window(CLIP_PRN, CLIP_PHASE - index % LANES, 0, 0, 8) for index in range(16)}
+
+
+# ABORT waits after the end of the block whose sweep it cuts, in ns. The lanes
+# start that sweep a few cycles after the block ends and issue for 16 cycles,
+# and the ABORT takes some host and core cycles to arrive, so the three waits
+# cut the sweep early, midway and near its end. The saturation run takes the
+# first two and the host_reset run the last.
+SWEEP_ABORT_NS = (0, 60, 110)
+
+
+def abort_in_sweep(run, wait_ns):
+    """ABORT in the sweep of a block in which the clip phase clips at every
+    step. A write that stays in flight past the ABORT belongs to the aborted
+    search, so the next search reads bit 11 zero from its START on."""
+    reach = 346
+    clipping = 4
+    run.script.note(f"{run.name}: ABORT {wait_ns} ns after a block whose sweep clips at every step")
+    dots = limit_dots(reach, 32767, -32768, [(0, -96)] * clipping)
+    config = Config(coherent_blocks=reach + clipping, noncoherent_count=1, mode=1,
+                    dump_gap_blocks=2, dump_shift=16)
+    run.configure(config, staggered_windows())
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    plan = run.start(start, SteeredSource(CLIP_PRN, CLIP_PHASE, start, dots))
+    assert sweep_cycles(plan)[0] == 16
+    result = run.model.prediction
+    assert result.coherent_clip_blocks == list(range(start + reach, start + reach + clipping))
+    run.status(armed=True)
+
+    # The first clipping block has been swept, and the second is cut
+    run.at(start + reach + 1, 0.5, deadline=True)
+    run.status(flags=(True, False))
+    run.at(start + reach + 2, 0.0, deadline=True)
+    run.wait_ns(wait_ns)
+    run.command(abort_words(run.next_tag()), wait=False)
+    run.model.flags = (True, False)
+
+
+def quiet_restart(run):
+    """A search on the same windows that never clips, started as soon as the
+    stream allows: every write is the first of its one-block interval."""
+    config = Config(coherent_blocks=1, noncoherent_count=2, mode=1, dump_gap_blocks=1,
+                    dump_shift=2)
+    run.command(config_words(run.next_tag(), config.coherent_blocks, config.noncoherent_count,
+                             config.mode, config.dump_gap_blocks, config.dump_shift))
+    start = run.block + 6
+    source = SteeredSource(CLIP_PRN, CLIP_PHASE, start, {offset: (96, -96) for offset in range(4)})
+    run.start(start, source)
+    run.status(armed=True)
+    result = run.finish()
+    assert not result.coherent_clip and not result.noncoherent_clip
+    run.drain(run.search_end)
+    run.status()
+    run.drain()
+
+
+def clip_and_abort(run, abort_fraction, dump_shift):
+    """A search of two intervals whose Q sums clip in the last block of the
+    first one, in the last write of every bank, and whose first dump clips
+    too; ABORT in the second interval, at abort_fraction of a block."""
+    reach = 346
+    clipping = 1
+    dots = limit_dots(reach, 32767, -32768, [(0, -96)] * clipping)
+    config = Config(coherent_blocks=reach + clipping, noncoherent_count=2, mode=1,
+                    dump_gap_blocks=2, dump_shift=dump_shift)
+    run.configure(config, clip_windows())
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    later = reach + clipping + 2
+    dots.update({later + offset: (96, 96) for offset in range(reach + clipping)})
+    run.start(start, SteeredSource(CLIP_PRN, CLIP_PHASE, start, dots))
+    run.status(armed=True)
+    result = run.model.prediction
+    assert result.coherent_clip_blocks[0] == start + reach
+    assert result.noncoherent_clip
+    run.at(start + reach + clipping + 3, abort_fraction)
+    run.status(wait=False, states=[STATE_CORRELATING], flags=(True, True))
+    run.command(abort_words(run.next_tag()))
+    run.model.flags = (True, True)
+    run.status()
+    run.drain()
 
 
 # Runs
@@ -489,7 +685,7 @@ def rate_switch():
 
 
 def core_reset():
-    run = Run("core_reset", "high", watchdog_us=400)
+    run = Run("core_reset", "high", watchdog_us=3400)
     start = 7
     satellites = [Satellite(8, code_phase_for(start, 1000.0), doppler_hz=3300.0, amplitude=0.8)]
     source = SignalSource(satellites, noise=1.0, seed=51)
@@ -551,11 +747,23 @@ def core_reset():
     run.drain(run.search_end)
     run.status()
     run.drain()
+
+    # Both flags set and held through ABORT and a host reset, then cleared by rst_n
+    run.script.note("core_reset: both flags set, then host_rst_n and rst_n")
+    clip_and_abort(run, 0.5, dump_shift=0)
+    run.script.reset(RESET_HOST, phase_ps=6100)
+    run.status()
+    run.drain()
+    run.script.reset(RESET_CORE, phase_ps=1700)
+    run.model.reset()
+    run.now = 0.0
+    run.status()
+    run.drain()
     return run
 
 
 def host_reset():
-    run = Run("host_reset", "high", watchdog_us=600)
+    run = Run("host_reset", "high", watchdog_us=2500)
     config = Config(coherent_blocks=1, noncoherent_count=1, mode=1, dump_gap_blocks=2,
                     dump_shift=0)
     satellite = Satellite(19, 0.0, doppler_hz=-600.0, amplitude=0.8)
@@ -667,11 +875,22 @@ def host_reset():
     run.status()
     run.drain()
 
+    # ABORT in a sweep whose writes keep clipping, so that the flags that it
+    # leaves stand through the host resets below
+    abort_in_sweep(run, SWEEP_ABORT_NS[2])
+    run.status()
+    run.drain()
+
     # host_rst_n alone at each host cycle of a STATUS exchange
     run.script.note("host_reset: host_rst_n swept over a command crossing")
     expected = run.model.status(0)
     run.script.call(CALL_RESET_SWEEP, [24, 19231, 1300, RESET_HOST,
                                        expected.words[1], expected.masks[1], SWEEP_STATUS])
+
+    # The sweep's 24 steps take under a block each
+    run.now += 24
+    run.script.note("host_reset: a search that never clips after the ABORT")
+    quiet_search(run)
     return run
 
 
@@ -910,7 +1129,7 @@ def errors():
 
 
 def saturation():
-    run = Run("saturation", "high", watchdog_us=600)
+    run = Run("saturation", "high", watchdog_us=6500)
     run.script.note("saturation: noncoherent sums past 16 bits, banks from random contents")
     run.at(1)
 
@@ -967,7 +1186,123 @@ def saturation():
         run.read_bins(2040, 8)
         run.read_bins(0, 8)
         run.drain()
+
+    last_coherent_write(run)
+    last_dump_group(run)
+    dump_abort(run)
+    for wait_ns in SWEEP_ABORT_NS[:2]:
+        abort_in_sweep(run, wait_ns)
+        quiet_restart(run)
     return run
+
+
+def last_coherent_write(run):
+    """A search whose last block alone clips, its sums at the limits exactly
+    one block before, then a search that never clips on the same bins."""
+    run.script.note("saturation: coherent sums clipped by the last write of the search only")
+    blocks = 347
+    i_dots = dots_reaching(32767, blocks - 1) + [96]
+    q_dots = dots_reaching(-32768, blocks - 1) + [0]
+    config = Config(coherent_blocks=blocks, noncoherent_count=1, mode=1, dump_gap_blocks=2,
+                    dump_shift=16)
+    run.configure(config, clip_windows())
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    source = SteeredSource(CLIP_PRN, CLIP_PHASE, start, dict(enumerate(zip(i_dots, q_dots))))
+    run.start(start, source)
+    run.status(armed=True)
+    result = run.expect_peaks()
+    assert result.coherent_clip_blocks == [start + blocks - 1], result.coherent_clip_blocks
+    assert not result.noncoherent_clip
+    assert result.noncoherent[CLIP_BIN] == (32767 ** 2 + 32768 ** 2) >> 16
+
+    # While the last block comes in, the sums stand at 32767 and -32768, which is no clip
+    run.at(start + blocks - 1, 0.3, deadline=True)
+    run.status(flags=(False, False))
+    run.done()
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(0, 8)
+    run.read_bins(1792, 8)
+    run.drain()
+
+    run.script.note("saturation: one-block intervals over the clipped bins")
+    quiet_search(run)
+
+
+def last_dump_group(run):
+    """Noncoherent sums at 65535 exactly, then a clip in the last group of
+    four of the last dump only, in window 15 after the 60 bins of window 0."""
+    windows = {index: Window() for index in range(16)}
+    windows[0] = Window(CLIP_PRN, (CLIP_PHASE + 700) % CODE_PHASES, 0, 0, 60)
+    windows[15] = Window(CLIP_PRN, CLIP_PHASE - CLIP_BIN, 0, 0, 4)
+    last = 256 * 7 + CLIP_BIN
+
+    # N + P = 65535 from P = 97^2 + 142^2 and 129^2 + 139^2 is no clip
+    run.script.note("saturation: noncoherent sum at 65535 exactly")
+    run.configure(Config(coherent_blocks=2, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                         dump_shift=0), windows)
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    dots = limit_dots(2, 97, 142, [])
+    dots.update({4 + offset: pair for offset, pair in limit_dots(2, 129, 139, []).items()})
+    run.start(start, SteeredSource(CLIP_PRN, CLIP_PHASE, start, dots))
+    result = run.finish()
+    assert result.noncoherent[last] == 65535 and not result.noncoherent_clip
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(1792, 4)
+    run.drain()
+
+    # P = (459^2 + 560^2) >> 3 = 65535 is no clip, and the next dump carries
+    run.script.note("saturation: power at 65535 exactly, then a clip in the last dump group")
+    run.configure(Config(coherent_blocks=6, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                         dump_shift=3), windows)
+    run.at(run.block + 1, 0.3, deadline=True)
+    start = run.block + 6
+    dots = limit_dots(6, 459, 560, [])
+    dots.update({8 + offset: pair for offset, pair in limit_dots(6, 20, 0, []).items()})
+    run.start(start, SteeredSource(CLIP_PRN, CLIP_PHASE, start, dots))
+    result = run.expect_peaks()
+    assert result.dump_clip_bins == {1: [last]}, result.dump_clip_bins
+    assert not result.coherent_clip
+    run.at(start + 10, 0.3, deadline=True)
+    run.status(flags=(False, False))
+    run.done()
+    run.drain(run.search_end)
+    run.status()
+    run.read_bins(1792, 4)
+    run.drain()
+    quiet_search(run)
+
+
+# ABORT in the second dump of a coarse search, in which about half of the
+# groups of four clip and no six groups in a row go without. The waits count
+# from the end of the last block, whose sweep takes 3.1 us and its dump 6.3.
+DUMP_ABORT_NS = (3300, 4400, 5500, 6600, 7700)
+
+
+def dump_abort(run):
+    for step, wait_ns in enumerate(DUMP_ABORT_NS):
+        run.script.note(f"saturation: ABORT {wait_ns} ns into a dump that keeps clipping")
+        run.configure(Config(coherent_blocks=6, noncoherent_count=2, mode=0, dump_gap_blocks=2,
+                             dump_shift=0), {0: Window(CLIP_PRN, 0, 0, 0, 0)})
+        run.at(run.block + 1, 0.3, deadline=True)
+        start = run.block + 6
+        run.start(start, ChipSource(120 + step))
+        result = run.model.prediction
+        assert not result.coherent_clip and result.noncoherent_clip_intervals == [0, 1]
+        run.status(armed=True)
+        run.at(start + 14, 0.0)
+        run.wait_ns(wait_ns)
+
+        # The STATUS just ahead of the ABORT shows that it came in the dump
+        run.status(wait=False, states=[STATE_DUMPING], flags=(False, True))
+        run.command(abort_words(run.next_tag()))
+        run.model.flags = (False, True)
+        run.status()
+        run.drain()
+        quiet_search(run)
 
 
 def coarse_low_discards(plan, start, design, latency, overhead, free_latency, dump_extra,
@@ -1027,12 +1362,14 @@ def expect_any_discards(run, plan, start):
                                        dump_extra, held)
         outcomes.setdefault(discards, []).append((design, latency, overhead))
     alternatives = []
+    flags = set()
     blocks = run.script.block_data()
     tag = run.model.search[2]
     for discards in sorted(outcomes, key=lambda item: (len(item), sorted(item))):
         if not discards:
             continue
         result = run_search(plan, start, blocks, discards, tag=tag)
+        flags.add(result.flags)
         words = [word for packet in result.packets for word in packet]
         alternatives.append((result.discarded, result.correlated, words))
         run.script.note(f"{run.name}: discard set {len(alternatives) - 1} is blocks "
@@ -1044,6 +1381,9 @@ def expect_any_discards(run, plan, start):
     run.model.complete(result)
     run.model.counters_known = False
     run.model.known[:] = False
+
+    # A flag is known where every discard set gives it
+    run.model.flags = tuple(bits[0] if len(set(bits)) == 1 else None for bits in zip(*flags))
     run.drain(run.search_end)
     run.status(overrun_known=False)
     run.drain()

@@ -13,7 +13,9 @@ from gps_model import (COARSE_BINS, COS_TABLE, ERR_LENGTH, ERR_OPCODE, ERR_PARAM
                        Config, Correlator, SearchPlan, Window, code_shift, config_words,
                        discarded_blocks, gold_code, header, mix, partial_sums, read_bins_words,
                        rotation, run_search, sample_values, start_lead_blocks, start_words,
-                       status_words, sweep_cycles, two_peaks, window_slots, window_words)
+                       status_words, steered_block, sweep_cycles, two_peaks, window_slots,
+                       window_words)
+from make_cases import CLIP_PHASE, SteeredSource, limit_dots, staggered_windows
 from signal_source import Satellite, SignalSource, code_rate_word, doppler_word
 
 
@@ -392,3 +394,149 @@ def test_status_and_bins_of_a_finished_search():
     assert bins.words[1] == int(result.noncoherent[base]) | int(result.noncoherent[base + 1]) << 16
     assert all(mask == 0xFFFFFFFF for mask in bins.masks)
     assert model.command(read_bins_words(4, 512, 4))[0].masks[1] == 0
+
+
+# Saturation flags
+
+def steered_search(config, windows, dots, start=10, discards=()):
+    """A search whose blocks give code phase 1203 of PRN 13 the dots of each block offset."""
+    source = SteeredSource(13, 1203, start, dots)
+    plan = SearchPlan(config, windows_with(windows))
+    blocks = {start + offset: source.block(start + offset)
+              for offset in range(plan.last_block(start) - start + 1)}
+    return run_search(plan, start, blocks, discards)
+
+
+# Bin 3 of the window sits on the steered code phase
+FLAG_WINDOW = {0: Window(13, 1200, 0, 0, 4)}
+
+
+def test_coherent_sums_at_the_limits_are_no_clip():
+    reached = limit_dots(346, 32767, -32768, [])
+    config = Config(coherent_blocks=346, noncoherent_count=1, mode=1, dump_shift=16)
+    result = steered_search(config, FLAG_WINDOW, reached)
+    assert (result.coherent_i[3], result.coherent_q[3]) == (32767, -32768)
+    assert result.flags == (False, False)
+
+    # One block more that adds 1 to I, or takes 2 from Q, clips
+    config = Config(coherent_blocks=347, noncoherent_count=1, mode=1, dump_shift=16)
+    for pair in ((2, 0), (0, -2)):
+        result = steered_search(config, FLAG_WINDOW, limit_dots(346, 32767, -32768, [pair]))
+        assert result.coherent_clip_blocks == [10 + 346]
+        assert not result.noncoherent_clip
+    result = steered_search(config, FLAG_WINDOW, limit_dots(346, 32767, -32768, [(0, 0)]))
+    assert result.flags == (False, False)
+
+
+def test_the_first_block_of_an_interval_never_sets_bit_11():
+    # The second interval's first block writes over 32767 and -32768
+    dots = limit_dots(346, 32767, -32768, [(0, 0), (0, 0), (96, -96)])
+    config = Config(coherent_blocks=346, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=16)
+    result = steered_search(config, FLAG_WINDOW, dots)
+    assert (result.coherent_i[3], result.coherent_q[3]) == (95, -95)
+    assert result.flags == (False, False)
+
+
+def test_power_at_65535_is_no_clip():
+    config = Config(coherent_blocks=6, noncoherent_count=1, mode=1, dump_shift=3)
+    result = steered_search(config, FLAG_WINDOW, limit_dots(6, 459, 560, []))
+    assert result.noncoherent[3] == 65535 and result.flags == (False, False)
+    result = steered_search(config, FLAG_WINDOW, limit_dots(6, 459, 562, []))
+    assert result.noncoherent[3] == 65535 and result.flags == (False, True)
+    assert result.dump_clip_bins == {0: [3]}
+
+
+def test_noncoherent_sum_at_65535_is_no_clip():
+    # P = 97^2 + 142^2 = 29573, then 129^2 + 139^2 = 35962
+    config = Config(coherent_blocks=2, noncoherent_count=2, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    for second, flags in (((129, 139), (False, False)), ((129, 140), (False, True))):
+        dots = limit_dots(2, 97, 142, [(0, 0), (0, 0)])
+        dots.update({4 + offset: pair for offset, pair in limit_dots(2, *second, []).items()})
+        result = steered_search(config, FLAG_WINDOW, dots)
+        assert result.noncoherent[3] == 65535 and result.flags == flags
+        assert result.noncoherent_clip_intervals == ([1] if flags[1] else [])
+
+
+def test_intervals_without_a_correlated_block_never_set_bit_12():
+    # N stands at 65535 when the last interval is discarded whole
+    config = Config(coherent_blocks=2, noncoherent_count=3, mode=1, dump_gap_blocks=2,
+                    dump_shift=0)
+    dots = limit_dots(2, 97, 142, [(0, 0), (0, 0)])
+    dots.update({4 + offset: pair for offset, pair in limit_dots(2, 129, 139, []).items()})
+    dots.update({8: (96, 96), 9: (96, 96)})
+    result = steered_search(config, FLAG_WINDOW, dots, discards={18, 19})
+    assert result.noncoherent[3] == 65535 and result.flags == (False, False)
+    assert result.discarded == 2
+
+
+def test_bins_2046_and_2047_never_set_bit_12():
+    start = 2
+    source = SignalSource([Satellite(4, 0.0)], noise=1.0, seed=3)
+    previous = np.full(2048, 65535)
+    plan = SearchPlan(Config(coherent_blocks=1, noncoherent_count=2, mode=0, dump_shift=0),
+                      windows_with({}))
+    result = run_search(plan, start, source.blocks(start, 4), previous=previous)
+    assert result.noncoherent[2046] == 0 and result.noncoherent[2047] == 0
+    assert result.flags == (False, False)
+
+
+def test_status_flags_follow_start_abort_and_resets():
+    model = Correlator()
+
+    def flags(**options):
+        status = model.status(1, **options)
+        known = [bool(status.masks[1] & bit) for bit in (0x800, 0x1000)]
+        values = [bool(status.words[1] & bit) for bit in (0x800, 0x1000)]
+        return tuple(value if bit_known else None for value, bit_known in zip(values, known))
+
+    assert flags() == (False, False)
+    model.command(config_words(1, 6, 1, 1, 2, 3))
+    model.command(window_words(2, 0, 13, 1200, 0, 0, 4))
+    model.command(start_words(3, 20), block=10)
+    assert flags(armed=True) == (False, False)
+    assert flags() == (None, None)
+    source = SteeredSource(13, 1203, 20, limit_dots(6, 459, 562, []))
+    result = model.search_result(source_blocks(source, 20, 6))
+    model.predict(result)
+    assert flags() == (False, None)
+    model.complete(result)
+    assert flags() == (False, True)
+
+    # START clears, ABORT keeps what the search could set, a core reset clears
+    model.command(start_words(4, 30), block=20)
+    assert flags(armed=True) == (False, False)
+    model.predict(result)
+    model.command([header(0x04, 5, 0)])
+    assert flags() == (False, None)
+    model.flags = (True, True)
+    assert flags() == (True, True)
+    model.reset()
+    assert flags() == (False, False)
+
+
+def source_blocks(source, start, count):
+    return {number: source.block(number) for number in range(start, start + count)}
+
+
+def test_steered_blocks_give_their_dot_products():
+    samples = np.arange(64)
+    for offset, i_dot, q_dot in ((0, 96, -96), (5, 0, 2), (77, -88, 60)):
+        in_phase, quadrature = mix(sample_values(steered_block(13, 1203, offset, i_dot, q_dot)))
+        chips = ((64 * offset + samples + 8 * 1203) // 16) % 1023
+        reference = 1 - 2 * gold_code(13)[chips]
+        assert (reference @ in_phase, reference @ quadrature) == (i_dot, q_dot)
+
+
+def test_staggered_windows_put_the_clip_phase_at_every_sweep_step():
+    plan = SearchPlan(Config(mode=1), staggered_windows())
+    phases = {}
+    for _, window, base in plan.entries:
+        for bin in range(window.bins):
+            phases[base + bin] = window.phase + bin
+    assert sweep_cycles(plan)[0] == 16
+    for step in range(16):
+        lanes = [lane for lane, (first, count) in enumerate(plan.lane_runs)
+                 if step < count and phases[first + step] == CLIP_PHASE]
+        assert len(lanes) == 1, (step, lanes)

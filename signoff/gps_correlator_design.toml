@@ -1,5 +1,4 @@
-# Modes, macros, scan and crossings of gps_correlator, for release 1.1 and
-# for the saturation-flag ECO of release 1.2
+# Modes, macros, scan and crossings of gps_correlator
 
 # Modes, the main one first
 

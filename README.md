@@ -9,31 +9,26 @@ is one flat level in sky130hd with ten SRAM macros, and runs at 81.84 MHz on
 the chip PLL (high rate, coarse-time searches) or at 32.736 MHz on the front
 end's clock (low rate, fine-time searches).
 
-Release 1.2 adds two flags to `STATUS` word 0, coherent saturation (bit 11)
-and noncoherent saturation (bit 12), so that the software can tell clipped
-results. They were made as a functional ECO on the frozen layout of release
-1.1: the release's RTL, bench and cases stay as they are and `make` rebuilds
-its layout from them, the change is one patch (`eco/saturation_flags.patch`)
-applied to a copy, and a script copies the new logic into the routed
-database. Release 1.2.1 rebuilds that ECO layout with its new clock leaves
-sized for slew and the touched clock-tree nets' wires kept. The picture is
-the ECO's layout.
+Release 1.2.1 (commit 333fbca) is the shipped block. It added two flags to
+`STATUS` word 0, coherent saturation (bit 11) and noncoherent saturation
+(bit 12), as a functional ECO on the routed layout of release 1.1. This tree
+holds the work towards release 2.0, which lowers the power of a search on
+the same outline and pins. The flags are now part of the RTL, model and
+cases, and the layout is built from them anew. The picture is the layout of
+release 1.2.1.
 
 <img src="runs/layout.png" width="480" alt="Routed design of release 1.2.1: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-The figures below come from commit 333fbca (run `signoff_05` in
-[runs](runs/index.rst), `make signoff` from a clean checkout, which rebuilt
-release 1.1 and built the ECO on it; see
-[doc/release_notes.rst](doc/release_notes.rst)). Later commits change
-documents, run records, the generated tables, the open-item list and the CI
-script (which now installs missing system packages) only.
-The sign-off command gives **SIGNOFF PASS gps_correlator: 29 passed** on the
-rebuilt release 1.1, whose figures its record check found equal to the
-recorded ones, and **SIGNOFF PASS gps_correlator_saturation: 29 passed** on
-the ECO layout, with every goal of the ECO met and its frozen check passed.
-The block is **not signed off**: the rate-switch pulse width with delays
-misses its limit on both layouts, and the ECO's clock sinks move by more
-than its 5 ps target. Both stand in `signoff/pending`.
+The figures below are those of release 1.2.1, from commit 333fbca (run
+`signoff_05` in [runs](runs/index.rst), `make signoff` from a clean checkout,
+which rebuilt release 1.1 and built the ECO on it; see
+[doc/release_notes.rst](doc/release_notes.rst)). The sign-off command gave
+**SIGNOFF PASS gps_correlator: 29 passed** on the rebuilt release 1.1 and
+**SIGNOFF PASS gps_correlator_saturation: 29 passed** on the ECO layout,
+with every goal of the ECO met and its frozen check passed. The block is
+**not signed off**: the rate-switch pulse width with delays misses its limit
+on both layouts, and the ECO's clock sinks moved by more than its 5 ps
+target. No layout of this tree has been signed off yet.
 
 | Target | Limit | Release 1.2.1 (ECO layout) | Release 1.1 (rebuilt) |
 | --- | --- | --- | --- |
@@ -60,33 +55,19 @@ LANES is 8: six lanes would miss the specification's 320 bin updates per
 block per lane (*Specification*, section Rates and sizes). The block is flat,
 so sign-off's timing is already flat timing of the whole design.
 
-## What the ECO changed
+## Release 2.0 in progress
 
-- 13 registers (a clip pulse in each of the eight bank accumulators, the
-  dump's stage-5 clip and its pulse, a registered coherent-busy term in the
-  bank gate's enable, and the two flags), copied into the routed database as
-  150 cells (137 gates and the 13 registers) cut at 165 nets that the release's netlist computes with every cut point proved by the equivalence checker
-  (run eco_saturation_01).
-- The bank gate's enable holds the coherent path's busy term, registered:
-  an `ABORT` in mid-sweep left a write behind the closed gate until the next
-  `START` (*Design review*, section Review of the saturation-flag ECO).
-- The new registers hang on leaf buffers of their own, sized to the
-  arrival of their neighbours and to at most 150 ps of clock slew at ss
-  (release 1.2.1); the tree nets that feed them keep their wires, and the
-  router joins the buffers' inputs to them (release 1.2.1, runs
-  eco_saturation_02 and signoff_05).
-- The timing ECO ran with 1.0 ns of setup margin with every start cell held
-  in place (183 start cells resized in place, none moved, 256 cells added in
-  all).
-- Ports, pins, clocks, modes, constraints and crossings are those of release
-  1.1. The hand-off views (`build/saturation/handoff`) and the tables of the
-  integration notes describe the ECO layout.
+- The saturation flags are in `rtl/`, `model/` and `tests/cases/`, and the
+  ECO's patch, configuration and make rules are retired. Release 1.2.1
+  stays buildable from its commit (below).
+- The power of release 1.2.1 is being reported by unit and kind, and the
+  plan for lowering it goes into the specification and the design review
+  before any RTL change.
 
 ## RTL freeze
 
-The RTL was frozen at commit b1ba3e4, and release 1.1's RTL stays as it
-was. Release 1.2 changes the RTL only through `eco/saturation_flags.patch`,
-which `make` applies to a copy in `build/saturation/src`.
+Release 1.1's RTL was frozen at commit b1ba3e4, and release 1.2.1 changed it
+only through its ECO patch. The RTL of release 2.0 is not frozen yet.
 
 ## What is open
 
@@ -95,18 +76,15 @@ which `make` applies to a copy in `build/saturation/src`.
   6.1095 ns, after three designs of the switch path (run rate_switch_timed).
   The limit is exactly half the period of an ideal 50% source. Without
   delays it passes.
-- **Clock sinks of the ECO**: existing core_clk sinks move by up to
-  13.7 ps against the ECO's 5 ps (1,170 of 8,777 beyond 5 ps, median
-  0.9 ps). The registers under the twelve tree nets that took a new leaf
-  buffer move by +3.3 to +13.2 ps with the buffer's input and the stub that
-  the router joins to the kept wire; under the two flags' parent net the
-  move is twice its estimate, and that stub was not traced. Insertion stays
-  under 3.5 ns.
+- **Clock sinks of the ECO** (release 1.2.1 only): existing core_clk sinks
+  moved by up to 13.7 ps against the ECO's 5 ps (*Release notes*, release
+  1.2.1). The item retired with the ECO.
 - The core_clk insertion margin is small in high rate (17 ps on release 1.1, 18 ps on the ECO layout).
 - Hold at the fast corner in scan shift is +0.081 ns.
 - Mutant survivors: a lane clock gate's test enable stuck at 1 and the dump
-  unit's `sequence_bin` without reset (both release 1.1,
-  [doc/verification.rst](doc/verification.rst)); on the patched design one survivor, the same test-enable mutant.
+  unit's `sequence_bin` without reset (release 1.1,
+  [doc/verification.rst](doc/verification.rst)); on release 1.2.1 the
+  test-enable mutant alone.
 - The IR figure is sign-off's, with the grid fed over all 69 met5 pin shapes
   of each rail. The SRAMs' views are typical only, so SRAM-bound timing and
   power figures are estimates.
@@ -122,27 +100,28 @@ The test command is
 
     make ci
 
-which runs the model's and the cone analysis's unit tests, checks that the
-committed cases are the model's, runs sign-off's lock, design, bench and
-mutant checks on release 1.1, applies the ECO patch to a copy of the frozen
-sources and runs the patched model's tests and sign-off's lock, design and
-bench checks on it, runs the random synchronizer delay check and the check
-that the layout scripts use only OpenROAD's commands, lays the block out
-through placement with its floorplan and scan-chain checks, runs sign-off's
-early check and proves the placed netlist equal to the RTL. It takes about
-17 minutes. The ECO's mutants run in `make signoff`.
+which runs the model's unit tests, checks that the committed cases are the
+model's, runs sign-off's lock, design, bench and mutant checks, runs the
+random synchronizer delay check and the check that the layout scripts use
+only OpenROAD's commands, lays the block out through placement with its
+floorplan and scan-chain checks, runs sign-off's early check and proves the
+placed netlist equal to the RTL.
 
-`make signoff` builds release 1.1 from a clean checkout to GDS, runs its own
-checks and its sign-off, and meanwhile builds the ECO layout (`make
-saturation`), runs the own checks on it (`make saturation-checks`: the
-release's, the clock-sink check and the equivalence of the ECO netlist with
-the patched RTL) and the ECO's sign-off (`signoff/gps_correlator_saturation.toml`),
-in about 135 minutes. `make saturation-tables RUN=name` then writes the tables
-of the integration notes from the ECO layout into `doc/tables`.
+`make signoff` builds the block from a clean checkout to GDS, runs its own
+checks and the sign-off (`signoff/gps_correlator.toml`).
+
+Release 1.2.1 is built from its own commit:
+
+    git checkout 333fbca
+    make signoff
+
+which rebuilds release 1.1, builds the ECO layout on it in
+`build/saturation/` and signs off both, in about 135 minutes (run
+signoff_05).
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python
-3.11 with numpy and pytest, `patch`, and the tools listed in
+3.11 with numpy and pytest, and the tools listed in
 [tools](tools/README.rst), which names every tool that the flow calls and
 which step it runs.
 
@@ -150,10 +129,9 @@ which step it runs.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog of release 1.1, one module per file; `gps_correlator.sv` is the top |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the cases that the model writes (release 1.1) |
-| `eco/` | the patch of release 1.2 (RTL, model, bench) |
-| `tests/`, `scripts/` | the project's own checks and their benches, the ECO's cone analysis |
+| `rtl/` | SystemVerilog, one module per file; `gps_correlator.sv` is the top |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the cases that the model writes |
+| `tests/`, `scripts/` | the project's own checks and their benches |
 | `constraints/` | SDC by mode (`high_rate`, `low_rate`, `scan_shift`) and the flow's SDC |
 | `flow/` | floorplan generator, power grid, scan, clock tree, routing, ECO and check scripts |
 | `tools/` | everything that names a particular tool |
