@@ -9,3 +9,17 @@ build = "build"
 synth = "$build/synth/gps_correlator.v"
 def = "$build/final/gps_correlator.def"
 gds = "$build/final/gps_correlator.gds"
+
+# Gated-clock activity, checked in every clock gate cell of the top-level
+# testbench's runs. A pulse passed while enable and scan_en are low fails the
+# run. Every lane gate is shut for over 2,000 cycles in each of these runs.
+[[extra_bench]]
+top = "gate_activity_tb"
+files = [
+  "tb/models/sram_1rw1r_model.sv",
+  "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+  "tb/gps_correlator_tb.sv",
+  "tests/gate_activity_tb.sv",
+]
+plusargs = ["+test=workload", "+test=rate_switch"]
