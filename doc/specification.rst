@@ -749,6 +749,185 @@ use met1 to met4. Static IR drop must stay within 3% per rail, with each SRAM
 taken at 4 mW active (40 mW for the ten). This is the share of the block in
 the chip budget (*Integration*, section Power).
 
+Power recovery (release 2.0)
+----------------------------
+
+Release 2.0 lowers the power of a search on the outline, pins and macros of
+release 1.2.1. The plan below rests on the power of that release's layout by
+unit and by kind, its clock tree by gate and the registers that it clocks
+while they hold (run power_01). Each change names the figures that call for
+it. The savings are estimates from those figures, at tt in the sustained
+coarse search (window 28,964 to 115,544 ns, 22.1 blocks) unless a window is
+named, and the layout of release 2.0 measures them.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In the sustained search the standard cells take 49.1 mW at tt: 22.7 mW in
+registers, 15.0 mW in the clock tree and 11.4 mW in logic. Of the 10,014
+registers, 9,166 are clocked in a mean cycle, and 4,853 of those hold their
+value. These parts of the run record call for the changes:
+
+==================================  ============================================  ====================================
+Part                                Figures (sustained, tt)                       Change
+==================================  ============================================  ====================================
+Allocator gate (``sweep_gate``)     1,229 sinks, open 92.5% of cycles; tree       P1: the carrier and code-rate ring
+                                    2.28 mW, sink clock pins 4.52 mW. The         and the half-chip sums get a gate
+                                    allocator's registers take 4.13 mW, and its   of their own
+                                    1,024 ring registers hold in 99.8% of their
+                                    clocked cycles (94% in the fine window)
+Lane gates (8)                      279 sinks each, open 92.5%; tree 0.73 mW      P2: the slot state gets a gate of
+                                    and sink pins 0.95 mW each. Slot codes,       its own in each lane
+                                    chips, parities and block angles (74
+                                    registers a lane) hold in over 99.6% of
+                                    their clocked cycles
+Sample front buffer gate (fe)       769 sinks, open 92.5%; tree 0.55 mW, sink     P3: buffers of 2-bit mixed samples,
+                                    pins 1.15 mW. The two buffers' 768            filled by shifting, with a gate for
+                                    registers hold in 99.9% of their clocked      each group of eight samples
+                                    cycles, and each sample's slot is written
+                                    once a block. In the fine window the hand-off
+                                    takes 1.53 mW of 23.8 mW
+Core block number (ungated)         65 registers (``current_block`` and its two   P4: a gate for the block number and
+                                    increment halves) on the free core clock,     its increment, for idle
+                                    holding in every idle cycle; about 0.2 mW of
+                                    idle's 4.80 mW
+==================================  ============================================  ====================================
+
+The bank gate (1,084 sinks with the twenty SRAM clock pins, tree 3.37 mW,
+sink pins 3.48 mW) is not changed. Its accumulators work in 80% of a
+high-rate block's cycles, so a gate for each bank would save at most about
+1.4 mW, and the bank branch sets the core clock's insertion delay.
+
+The changes
+~~~~~~~~~~~
+
+**P1, ring gate.** The ring of 16 carrier phases and 16 code-rate fractions
+(1,024 registers) turns once for each block command, 16 cycles in a block of
+320 at high rate and of 128 at low rate, and holds otherwise. The half-chip
+sums (96 registers) load once a block, in the first cycle of that turn. Both
+move from the allocator gate to a new root gate, ``ring_gate``, which is open
+while the ring turns. Its enable is a register in the allocator,
+``ring_turning``, which is high exactly in the cycles in which ``turn_left``
+is not zero, so the sums' load cycle is covered too. The registers keep their
+own enables, so a gate that opens too often costs power and never changes a
+result. Estimated saving: 3.9 mW of sink pins and 2.0 mW of tree at
+high rate (5.8 mW), 2.3 mW in the fine window. Cost: one clock gate, one
+register, about 30 tree cells moved from one root gate to the other.
+
+**P2, slot gates.** Each lane's slot state (``slot_code``, ``slot_chips``,
+``slot_parity`` and ``slot_block_angle`` of both slots, 74 registers) is
+written only by the slot engine (seek and code step, one cycle a slot and
+block after the search's seek) and by a correlated block's start. It moves
+from the lane gate to a new root gate in each lane, ``slot_gate``, opened by
+a lane register, ``slot_write``, set in the cycle before each such write.
+``slot_write`` is computed from the engine's next state and from the next
+values of the allocator's block and search pulses, which the allocator gives
+beside the pulses, so the gate's enable comes straight from a flop. Estimated saving: 0.25 mW of sink pins and 0.19 mW of tree a lane,
+3.5 mW for the eight at high rate, 1.5 mW in the fine window. Cost: eight
+clock gates, eight registers and their next-state logic.
+
+**P3, 2-bit buffers.** A mixed sample has one nonzero part, I on even and Q
+on odd positions, and its sign alternates with the position (``+I``, ``-Q``,
+``-I``, ``+Q``). The buffers therefore keep two bits a sample, the sign and
+the magnitude of the nonzero part after mixing, and the core expands them by
+position into I and Q in front of the half-chip sums. A buffer is 128 bits
+and the core block register 128 bits, both 384 before. Each buffer is filled
+in groups of eight samples (16 bits). A group is a shift register on a gate
+of its own below the buffer gate, opened on the sample strobes of its eight
+samples in the buffer being filled. The group gates sit on the fe tree, which
+has no insertion limit, below the buffer gate, so in idle they see no clock.
+The requirements leave the buffers' width to the specification, and the
+mixing to baseband still happens in the sample front. Estimated saving:
+1.5 mW at high rate and in the fine window, and about 25,000 um2 of cells
+(512 buffer registers, 768 write multiplexers and 256 bits of the core block
+register). Cost: 16 clock gates and a 4-bit group select; the hand-off's
+bit-exact function is unchanged, so the model, the bench and the cases stay.
+
+**P4, block number gate.** ``current_block`` and its two increment halves
+change only in the three cycles after a block step. They move to a gate that
+a register opens for those cycles. Estimated saving: about 0.2 mW in idle
+and in every mode. Cost: one clock gate and a 2-bit counter.
+
+Estimated together, P1 to P3 save about 10.8 mW of the sustained search's
+49.1 mW at tt and about 5.3 mW of the fine window's 23.8 mW, and P4 about
+0.2 mW of idle's 4.80 mW. The new root gates of P1 and P2 cost about
+2.3 uW each in idle, when they are closed. A further change is held back:
+the lane gate could close in the 64 spare cycles of a high-rate block, about
+2.7 mW, but its enable would have to foresee the block start from the core.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every new core gate is a root gate beside the others in the clock root
+region, driven by the switch output's net, so no core sink gets another gate
+level. One gate level costs about 0.33 ns, and release 1.1 met the 3.5 ns
+insertion limit by 17 ps in high rate, so a gate below a root gate would have
+to take the place of delay that the tree already spends. Each new root gate
+drives a small tree (the ring's 1,120 sinks near the allocator, a lane's 74),
+which the tree builder pads to the longest branch, the bank gate's. The
+longest branch therefore sets insertion as before. The fe group gates are a
+second level below the buffer gate, which adds about 0.3 ns on the fe tree;
+``fe_clk`` has no insertion limit, and skew within its domain stays under
+0.6 ns because the tree builder balances the branch against the pin
+registers and counters.
+
+Laid out anew with the flags in the RTL, the tree of the release's scripts
+missed insertion by 16 ps (3.516 ns in high rate), because the tree builder
+resized the bank gate to ``sdlclkp_1`` and put a buffer in front of the root
+gates. With the root gates held at their wrappers' size, insertion was
+3.302 ns in high rate and 3.232 ns in low rate, with a skew of 0.31 ns (run
+power_01). The flow holds them from now on.
+
+A gate's enable must settle before the gate's clock rises at the root, about
+0.8 ns after the switch input at ss. Each new enable comes from a register
+(``ring_turning``, ``slot_write``, the block number gate's counter), all with
+a reset, so after a reset every enable is zero and known. At ss in high rate
+such a path starts at the latest sinks, about 3.5 ns, and has 12.219 ns less
+the 0.367 ns uncertainty and the latch's setup, so it has about 8 ns for
+clock-to-output and wire. At low rate it has 30.5 ns. Hold at ff is met by
+the gate's own latch, which closes while the clock is high, for any enable
+launched by the same edge.
+
+Scan and test
+~~~~~~~~~~~~~
+
+Every new gate is a ``clock_gate`` with its test enable on ``scan_en``, so in
+scan shift it is open and every register behind it shifts on ``scan_clk``,
+on its chain like every other register. The shift registers of P3 are scan
+registers of the fe chains. In ``test_mode`` capture the enables act as in
+function.
+
+Resets, switches and aborts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new enable register is cleared by its domain's reset, so no gate opens
+after a reset until its unit asks. ``ring_turning`` follows ``turn_left``,
+which ``ABORT`` clears and ``START`` sets, and the ring is cleared by the
+first turn of a search, so an ``ABORT`` in mid-turn leaves nothing behind.
+``slot_write`` covers the cycle of a search start, which sets ``slot_code``
+back to its start state. An ``ABORT`` writes no slot state, and the next
+search's start rewrites it. A rate switch stops ``core_clk`` for a few cycles between two
+edges, and a gate's latch holds its enable across the stop.
+
+Targets
+~~~~~~~
+
+=============================================  ===========================================
+Target                                         Limit
+=============================================  ===========================================
+Sign-off power on its workload                 at most 103.8 mW, 5% under release
+                                               1.2.1's 109.25 mW
+Standard-cell power, sustained search, tt      at most 44.0 mW, 10% under 49.1 mW
+Standard-cell power, idle, tt                  at most 4.80 mW
+Standard-cell area                             at most 629,962 um2
+Setup, ``high_rate`` at ss                     at least +0.5 ns
+Outline, pins and pin order, macro places      as release 1.2.1
+The specification's limits and own checks      as release 1.2.1, on one layout in all
+                                               three modes
+=============================================  ===========================================
+
+The fine window is measured before and after, with no target.
+
 Saturation flags
 ----------------
 

@@ -1,4 +1,4 @@
-include = ["signoff/gps_correlator.limits.toml", "signoff/gps_correlator_design.toml"]
+include = ["signoff/gps_correlator.limits.toml", "signoff/gps_correlator_design.toml", "signoff/gps_correlator_goals.toml"]
 design = "design.json"
 
 # The flow's build folder, which make signoff passes as -D build=...
