@@ -370,3 +370,10 @@ include flow/views.mk
 
 # Reports for the handover: power and clock insertion by pin
 include scripts/handoff_reports.mk
+
+# Power by unit and kind of one layout in three windows
+include scripts/power_study.mk
+
+# Clock tree by gate and registers clocked while they hold, in the same
+# windows
+include scripts/clock_activity.mk
