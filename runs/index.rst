@@ -135,6 +135,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 629,962
+   * - `flags_layout_01 <flags_layout_01.rst>`_
+     - cda9bef, 10d27df
+     - final layout of the flags RTL (no power change), flow timing only; root gates held at size
+     - +0.93, then +0.50 (flow, no OCV); insertion 3.516 ns, then 3.302 ns
+     - 0
+     - +0.130, then +0.114 (ff)
+     - 0
+     - not checked
+     - not measured
+   * - `power_01 <power_01.rst>`_
+     - 333fbca (layout), de9463e (scripts)
+     - power by unit and kind of release 1.2.1 in three windows, clock tree by gate, registers clocked while holding
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 629,962 (release 1.2.1)
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
