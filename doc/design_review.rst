@@ -640,3 +640,119 @@ E3, and the plan was fixed. Rows E4 to E7 were found in the implementation.
        cells held in place; it resizes cells of the adders where they fit.
      - Sign-off setup in ``high_rate`` at ss against the ECO's target of
        +0.85 ns.
+
+Review of the power recovery (release 2.0)
+------------------------------------------
+
+The plan of release 2.0 (*Specification*, section Power recovery) was
+reviewed before its RTL was written, with the same rules, by reviewers who
+had only the requirements and the specification. They worked a new gate
+against the insertion limit, the enables' setup at ss and hold at ff in
+both rate modes, scan shift, the four-state reset check, the idle share, and
+a rate switch, an ``ABORT`` and each reset in the cycle where a new gate
+closes, and recomputed the estimates. The rows below are their findings;
+the plan carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Ten new root gates (ring, eight slot gates, block number) add about
+       40 fF of gate pins and their wire to the switch output's net, whose
+       stage already takes 0.36 to 0.42 ns against a 0.4 ns budget, while
+       the insertion margin is 17 ps (release 1.1) to 0.2 ns (run
+       flags_layout_01). One more buffer level on the root net costs more
+       than the margin.
+     - serious
+     - The slot gates go below their lane gates, so the root net gets two
+       gate pins (ring and block number), not ten. Since a lane's branch was
+       the longest in flags_layout_01, the first layouts place the slot
+       gates both ways and keep the one that holds insertion.
+     - ``make check-clocks`` on the release 2.0 layouts (not run yet)
+   * - G2
+     - The switch's combining gate was sized for its present load, and the
+       timed pulse width misses by 5.5 ps at ss. Each fF on its output moves
+       the balance of its rising and falling edges by about 4 ps at ss.
+     - moderate
+     - Fewer root pins (row G1). The timed rate-switch check runs at both
+       corners on every release 2.0 layout, with the sign of the change
+       stated.
+     - ``make rate-switch-ss rate-switch-ff`` (the open item
+       ``rate_switch_pulse_timed``)
+   * - G3
+     - ``slot_write`` on the lane clock: a ``START`` from idle, or after an
+       ``ABORT`` once the lane gate has closed, needs ``slot_write`` loaded at
+       the edge before the lane gate opens. The start-state write of
+       ``slot_code`` is lost, and the seek starts from the last search's
+       code state, giving wrong code phases in every slot.
+     - serious
+     - ``slot_write`` and the block number counter run on the free core
+       clock; ``ring_turning`` runs on the same clock as ``turn_left``.
+     - Every bench run that starts a search from idle, ``+test=errors``
+       (``ABORT`` then ``START``), and an RTL assertion that every write of
+       slot state meets an open slot gate
+   * - G4
+     - A counter loaded by the block step opens the block number gate one
+       edge late. The low increment half misses its load, ``current_block``
+       is written back unchanged, and the core's block number stops: the
+       start lead check, the block accounting and the code phase of a
+       search started after idle go wrong.
+     - serious
+     - The counter is loaded from the step's next value, so the gate passes
+       the step's edge and the two after it.
+     - ``+test=idle`` (a fine search at a future block after idle), every run
+       that counts blocks, and an RTL assertion that each of the three
+       registers changes only when the gate is open
+   * - G5
+     - The order of the samples in a group after eight shifts was not
+       stated. Read the wrong way round, I and Q swap in every half chip, the
+       dot product becomes the conjugate, and a window above about 500 Hz
+       cancels over 1 ms.
+     - moderate
+     - The bit map is stated: sample ``8g + i`` in bits ``2i + 1`` and
+       ``2i`` of group ``g``, shifting towards bit 0.
+     - A self-check of the new expansion against the 6-bit path for every
+       sample value at each position (RTL task), and every bench run's peaks
+       against the model
+   * - G6
+     - Registers without reset behind the block number gate would stay
+       unknown until the first block step, about 320 core cycles after a
+       reset.
+     - minor
+     - ``current_block`` and both increment halves keep their reset.
+     - Four-state reset check (``make reset-x``)
+   * - G7
+     - The two power targets disagree. The sign-off's 109.25 mW hold
+       37.85 mW of standard cells, 0.77 times their tt figure; 44.0 mW at
+       tt gives about 105.3 mW, over 103.8 mW.
+     - minor
+     - The plan states that 103.8 mW binds and needs about 42.0 mW at tt.
+       Both targets stay.
+     - The sign-off's goal and the own power-target check
+   * - G8
+     - Wording: ``core_clk`` stops low in a rate switch, when the gates'
+       latches are open, so the latch holds nothing across the stop; the
+       root gates' clock pins are at 0.36 to 0.42 ns, not 0.8 ns.
+     - minor
+     - Reworded: the enables hold because they come from ``core_clk``
+       registers, which stop with the clock.
+     - ``+test=rate_switch``
+   * - G9
+     - The base figures gave 9,166 registers clocked in a mean cycle, more
+       than the gates' duties allow (at most about 7,230).
+     - minor
+     - Corrected to 5,286, of which 4,853 hold (run power_01).
+     - Run power_01
+   * - G10
+     - Two estimates: the block number gate saves about 0.1 mW at low rate,
+       not 0.2 mW; the held-back lane-gate change saves about 2.0 mW once
+       the slot state has left the lane gate, not 2.7 mW.
+     - minor
+     - Restated.
+     - None needed

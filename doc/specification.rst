@@ -765,7 +765,7 @@ Where the power goes
 
 In the sustained search the standard cells take 49.1 mW at tt: 22.7 mW in
 registers, 15.0 mW in the clock tree and 11.4 mW in logic. Of the 10,014
-registers, 9,166 are clocked in a mean cycle, and 4,853 of those hold their
+registers, 5,286 are clocked in a mean cycle, and 4,853 of those hold their
 value. These parts of the run record call for the changes:
 
 ==================================  ============================================  ====================================
@@ -807,8 +807,10 @@ The changes
 sums (96 registers) load once a block, in the first cycle of that turn. Both
 move from the allocator gate to a new root gate, ``ring_gate``, which is open
 while the ring turns. Its enable is a register in the allocator,
-``ring_turning``, which is high exactly in the cycles in which ``turn_left``
-is not zero, so the sums' load cycle is covered too. The registers keep their
+``ring_turning``, on the same clock as ``turn_left`` and loaded from its next
+value, so it is high exactly in the cycles in which ``turn_left`` is not zero.
+The sums load in the first of those cycles, because a block that is swept is
+always a block command that starts a turn. The registers keep their
 own enables, so a gate that opens too often costs power and never changes a
 result. Estimated saving: 3.9 mW of sink pins and 2.0 mW of tree at
 high rate (5.8 mW), 2.3 mW in the fine window. Cost: one clock gate, one
@@ -817,55 +819,82 @@ register, about 30 tree cells moved from one root gate to the other.
 **P2, slot gates.** Each lane's slot state (``slot_code``, ``slot_chips``,
 ``slot_parity`` and ``slot_block_angle`` of both slots, 74 registers) is
 written only by the slot engine (seek and code step, one cycle a slot and
-block after the search's seek) and by a correlated block's start. It moves
-from the lane gate to a new root gate in each lane, ``slot_gate``, opened by
-a lane register, ``slot_write``, set in the cycle before each such write.
+block after the search's seek), by the search start and by a correlated
+block's start. It moves to a new gate in each lane, ``slot_gate``, below the
+lane gate, opened by a register, ``slot_write``, set in the cycle before
+each such write. ``slot_write`` runs on the free core clock, because the
+search start's write comes in the first cycle in which the lane gate opens,
+and a register behind that gate could not have been set for it (*Design
+review*, release 2.0, row G3).
 ``slot_write`` is computed from the engine's next state and from the next
 values of the allocator's block and search pulses, which the allocator gives
 beside the pulses, so the gate's enable comes straight from a flop. Estimated saving: 0.25 mW of sink pins and 0.19 mW of tree a lane,
 3.5 mW for the eight at high rate, 1.5 mW in the fine window. Cost: eight
-clock gates, eight registers and their next-state logic.
+clock gates, eight registers and their next-state logic. A slot gate below
+its lane gate adds a gate level on the lane's branch, so the first layouts
+also place the slot gates at the root, to compare the insertion (row G1).
 
 **P3, 2-bit buffers.** A mixed sample has one nonzero part, I on even and Q
 on odd positions, and its sign alternates with the position (``+I``, ``-Q``,
 ``-I``, ``+Q``). The buffers therefore keep two bits a sample, the sign and
 the magnitude of the nonzero part after mixing, and the core expands them by
-position into I and Q in front of the half-chip sums. A buffer is 128 bits
+position into I and Q in front of the half-chip sums. Bit 1 of a pair is the
+sign (1 for negative) and bit 0 selects magnitude 3 over 1. A buffer is 128 bits
 and the core block register 128 bits, both 384 before. Each buffer is filled
 in groups of eight samples (16 bits). A group is a shift register on a gate
 of its own below the buffer gate, opened on the sample strobes of its eight
-samples in the buffer being filled. The group gates sit on the fe tree, which
+samples in the buffer being filled. A new sample enters at the top of its
+group and the group shifts towards bit 0, so after eight shifts sample
+``8g + i`` stands in bits ``2i + 1`` and ``2i`` of group ``g``, which are
+bits ``16g + 2i + 1`` and ``16g + 2i`` of the buffer (row G5). The group gates sit on the fe tree, which
 has no insertion limit, below the buffer gate, so in idle they see no clock.
 The requirements leave the buffers' width to the specification, and the
 mixing to baseband still happens in the sample front. Estimated saving:
 1.5 mW at high rate and in the fine window, and about 25,000 um2 of cells
 (512 buffer registers, 768 write multiplexers and 256 bits of the core block
 register). Cost: 16 clock gates and a 4-bit group select; the hand-off's
-bit-exact function is unchanged, so the model, the bench and the cases stay.
+block's function at the ports is unchanged, so the model, the bench and the
+cases stay. The hand-off's own output changes from 6 to 2 bits a sample.
 
 **P4, block number gate.** ``current_block`` and its two increment halves
-change only in the three cycles after a block step. They move to a gate that
-a register opens for those cycles. Estimated saving: about 0.2 mW in idle
-and in every mode. Cost: one clock gate and a 2-bit counter.
+change only at three edges: the low half at the step's edge, the high half
+one edge later and ``current_block`` itself one more edge later. They move
+to a root gate opened by a 2-bit counter on the free core clock, loaded from
+the next value of the step (the synchronizer stage that feeds the step's
+edge detector), so that the gate passes exactly those three edges (row
+G4). All three registers keep their reset. Estimated saving: about 0.26 mW
+in idle at high rate and 0.1 mW at low rate. Cost: one clock gate and a
+2-bit counter.
 
 Estimated together, P1 to P3 save about 10.8 mW of the sustained search's
-49.1 mW at tt and about 5.3 mW of the fine window's 23.8 mW, and P4 about
-0.2 mW of idle's 4.80 mW. The new root gates of P1 and P2 cost about
-2.3 uW each in idle, when they are closed. A further change is held back:
-the lane gate could close in the 64 spare cycles of a high-rate block, about
-2.7 mW, but its enable would have to foresee the block start from the core.
+49.1 mW at tt and about 5.3 mW of the fine window's 23.6 mW, and P4 about
+0.26 mW of idle's 4.80 mW. The two new root gates cost about 2.3 uW each in
+idle, when they are closed, and the slot gates behind closed lane gates
+nothing. A further change is held back: the lane gate could close in the 64
+spare cycles of a high-rate block, about 2.0 mW after P2, but its enable
+would have to foresee the block start from the core.
+
+The sign-off's power figure binds harder than the standard-cell target. Its
+109.25 mW hold 71.4 mW of the SRAM views' power and 37.85 mW of standard
+cells, 0.77 times their power at tt in the sustained search. With the SRAMs
+unchanged, 103.8 mW needs the sustained search at about 42.0 mW at tt, 14%
+under release 1.2.1, while the standard-cell target asks for 44.0 mW. The
+estimate, 38.3 mW, meets both if about two thirds of it is realized (row
+G7).
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every new core gate is a root gate beside the others in the clock root
-region, driven by the switch output's net, so no core sink gets another gate
-level. One gate level costs about 0.33 ns, and release 1.1 met the 3.5 ns
-insertion limit by 17 ps in high rate, so a gate below a root gate would have
-to take the place of delay that the tree already spends. Each new root gate
-drives a small tree (the ring's 1,120 sinks near the allocator, a lane's 74),
-which the tree builder pads to the longest branch, the bank gate's. The
-longest branch therefore sets insertion as before. The fe group gates are a
+The ring gate and the block number gate are root gates beside the others in
+the clock root region, on the switch output's net, which the tree builder
+buffers (it drives 430 ungated registers and 20 gates). The slot gates sit
+below their lane gates, so the root net gets two more gate pins, not ten
+(row G1). One gate level costs about 0.33 ns, and release 1.1 met the
+3.5 ns insertion limit by 17 ps in high rate, so a slot gate must take the
+place of delay that the lane's branch already spends, or the lane's branch
+becomes the longest. Whether the tree builder counts a lower gate's own
+tree when it pads its parent's branch is not known, so the first layouts
+measure it both ways. The fe group gates are a
 second level below the buffer gate, which adds about 0.3 ns on the fe tree;
 ``fe_clk`` has no insertion limit, and skew within its domain stays under
 0.6 ns because the tree builder balances the branch against the pin
@@ -876,15 +905,15 @@ missed insertion by 16 ps (3.516 ns in high rate), because the tree builder
 resized the bank gate to ``sdlclkp_1`` and put a buffer in front of the root
 gates. With the root gates held at their wrappers' size, insertion was
 3.302 ns in high rate and 3.232 ns in low rate, with a skew of 0.31 ns (run
-power_01). The flow holds them from now on.
+flags_layout_01). The flow holds them from now on.
 
-A gate's enable must settle before the gate's clock rises at the root, about
-0.8 ns after the switch input at ss. Each new enable comes from a register
+A gate's enable must settle before the clock rises at the gate's clock pin,
+0.36 to 0.42 ns after the switch input at ss for a root gate. Each new enable comes from a register
 (``ring_turning``, ``slot_write``, the block number gate's counter), all with
 a reset, so after a reset every enable is zero and known. At ss in high rate
 such a path starts at the latest sinks, about 3.5 ns, and has 12.219 ns less
-the 0.367 ns uncertainty and the latch's setup, so it has about 8 ns for
-clock-to-output and wire. At low rate it has 30.5 ns. Hold at ff is met by
+the 0.367 ns uncertainty and the latch's setup, so it has about 7.8 ns for
+clock-to-output and wire. At low rate it has about 25.7 ns. Hold at ff is met by
 the gate's own latch, which closes while the clock is high, for any enable
 launched by the same edge.
 
@@ -906,8 +935,9 @@ which ``ABORT`` clears and ``START`` sets, and the ring is cleared by the
 first turn of a search, so an ``ABORT`` in mid-turn leaves nothing behind.
 ``slot_write`` covers the cycle of a search start, which sets ``slot_code``
 back to its start state. An ``ABORT`` writes no slot state, and the next
-search's start rewrites it. A rate switch stops ``core_clk`` for a few cycles between two
-edges, and a gate's latch holds its enable across the stop.
+search's start rewrites it. A rate switch stops ``core_clk`` low for a few cycles between two edges.
+The gates' latches are then open, and the enables hold because they come
+from ``core_clk`` registers, which stop with the clock (row G8).
 
 Targets
 ~~~~~~~
