@@ -8,6 +8,11 @@ from pathlib import Path
 
 # Idle standard-cell power at most 15% of a coarse search's
 LIMIT = 0.15
+
+# Release 2.0: the sustained search and idle against release 1.2.1 at tt
+# (49.1 and 4.80 mW of standard cells, run signoff_05), 10% less and no more
+SUSTAINED_MAX_W = 44.0e-3
+IDLE_MAX_W = 4.80e-3
 GROUPS = ("Sequential", "Combinational", "Clock")
 NUMBER = r"([-+\d.eE]+)"
 
@@ -140,7 +145,16 @@ def main():
     verdict = "PASS" if ratio <= LIMIT else "FAIL"
     print(f"IDLE POWER {verdict}: idle is {100 * ratio:.1f}% of sustained standard-cell power, "
           f"limit {100 * LIMIT:.0f}%")
-    return 0 if verdict == "PASS" else 1
+
+    # The release's own power targets hold at the typical corner only
+    corner = idle_notes.get("cells", "")
+    if corner != sustained_notes.get("cells", "") or "tt_025C_1v80" not in corner:
+        print(f"POWER TARGETS FAIL: the reports are not both at tt_025C_1v80 ({corner})")
+        return 1
+    targets = "PASS" if sustained_cells <= SUSTAINED_MAX_W and idle_cells <= IDLE_MAX_W else "FAIL"
+    print(f"POWER TARGETS {targets}: sustained {1e3 * sustained_cells:.2f} mW (at most "
+          f"{1e3 * SUSTAINED_MAX_W:.1f}), idle {1e3 * idle_cells:.2f} mW (at most {1e3 * IDLE_MAX_W:.2f})")
+    return 0 if verdict == "PASS" and targets == "PASS" else 1
 
 
 if __name__ == "__main__":
