@@ -321,7 +321,8 @@ test-mode phase. A lane's seek flag cleared in the first cycle of its seek
 instead of the last survived one draw and is now proved equivalent, because
 ``lane_ready`` is also held low while the engine seeks.
 
-Two mutants survive, and neither changes anything that the ports show:
+Up to release 1.2.1 two mutants survived, and neither changes anything
+that the ports show:
 
 ``test_enable`` of the lane 1 clock gate stuck at 1
   The gate then runs in idle. The lane's inputs come from the allocator,
@@ -330,14 +331,27 @@ Two mutants survive, and neither changes anything that the ports show:
   read only under a valid bit. ``START`` seeks every slot again from the
   reset code state, so nothing that ran on in idle reaches a result. In scan
   shift the gate is open anyway. The mutant costs idle power only, in the
-  clock tree of one lane, which the idle-power figure would show. A bench that watches
-  the gate itself cannot stand in for it, because the mutant check simulates
-  the design flattened.
+  clock tree of one lane, which the idle-power figure would show. Since
+  release 2.0 an extra bench catches it (below).
 
 ``sequence_bin`` of the dump unit without reset
   The register is loaded at every dump start (the first fine segment's base
   or bin 0) and is read only while the dump sequence is active, so its reset
   value is never used.
+
+The extra bench ``tests/gate_activity_tb.sv`` runs the locked bench with a
+checker bound into every instance of the kit's clock gate cell. The checker
+latches the gate's enable, with the bench's ``scan_en`` as the test enable,
+the way the cell should, and a run fails when the gate passes a pulse while
+that value is low. Because it is bound to the cell, it works on the RTL and
+on the flattened design that the mutant check simulates. It runs
+``+test=workload`` and ``+test=rate_switch``, in which every lane gate is
+shut for over 2,000 cycles, and fails a run in which a gate was never shut.
+It was seen to fail on a copy of the RTL, and on a netlist written from it,
+with lane 1's test enable tied high. With it the mutant check catches 30 of
+30 and 20 of 20. The sign-off counts an extra bench for coverage and
+mutants but not at a release, where this mutant would again rest on the
+locked bench alone.
 
 Saturation flags
 ----------------
