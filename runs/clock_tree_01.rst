@@ -37,23 +37,23 @@ every other branch was padded to.
 Attempts
 --------
 
-=====  =====================================================================  ===========
-Run    Change                                                                 Insertion
-=====  =====================================================================  ===========
-base   stock tree on the new RTL                                              3.79 ns
-A      own trunk for the bank gate: a root, west and east spine buffers and   3.81 ns
+=====  ======================================================================  ===========
+Run    Change                                                                  Insertion
+=====  ======================================================================  ===========
+base   stock tree on the new RTL                                               3.79 ns
+A      own trunk for the bank gate: a root, west and east spine buffers and    3.81 ns
        a tap per macro column and half, all ``clkbuf_16``; the tree builder
        then builds the rest and buffers the trunk nets again
-B      as A, with the tree builder limited to the taps' nets                  5.44 ns
-C      as B, with a repeater per macro column on the core's middle line       5.91 ns
+B      as A, with the tree builder limited to the taps' nets                   5.44 ns
+C      as B, with a repeater per macro column on the core's middle line        5.91 ns
 D      own tree for every clock net: fanout-four levels of ``clkbuf_16`` over  6.78 ns
        recursive halves of the sinks, then padding at the gate inputs
-E      as D with ``clkinv_16`` levels of even depth                           5.27 ns
-F      stock tree with clock-gate copies                                      3.71 ns
-G      stock tree, leaf clusters of 30 sinks within 150 um                    3.58 ns
+E      as D with ``clkinv_16`` levels of even depth                            5.27 ns
+F      stock tree with clock-gate copies                                       3.71 ns
+G      stock tree, leaf clusters of 30 sinks within 150 um                     3.58 ns
 H      G, and each bank's accumulator held in a strip at its macro             3.43 ns
-I      H, and the switch's output stage as two levels of NAND gates           see below
-=====  =====================================================================  ===========
+I      H, and the switch's output stage as two levels of NAND gates            see below
+=====  ======================================================================  ===========
 
 A to E show why the hand-built trees lost. A ``clkbuf_16`` takes 0.4 ns at
 the slow corner into 0.2 pF, against 0.21 ns for a ``clkinv_16``, and a

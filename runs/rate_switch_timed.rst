@@ -135,14 +135,14 @@ chain, gates and branch buffer are ``dont_touch``. The stage list at ss on
 the routed layout shows what the chain does (ps, a plus sign stretches the
 high pulse, after each stage):
 
-======================================  =============  =============
-Point                                   ss_100C_1v60   ff_n40C_1v95
-======================================  =============  =============
-First stage input (pin wire, driver)    -18.6          -11.0
-After each inverter pair, ten inverters  -17 to -26    -11 to -14
-Switch gate input                       -20.0          -11.7
-After the gate and the combining gate   -26.9          -19.0
-======================================  =============  =============
+=========================================  ============  ============
+Point                                      ss_100C_1v60  ff_n40C_1v95
+=========================================  ============  ============
+First stage input (pin wire, driver)       -18.6         -11.0
+After each inverter pair, ten inverters    -17 to -26    -11 to -14
+Switch gate input                          -20.0         -11.7
+After the gate and the combining gate      -26.9         -19.0
+=========================================  ============  ============
 
 That first build had identical ``inv_4`` stages, ``nand3b_2`` and
 ``nand3_2``. Each pair of stages gave back what it took to within 6 ps, so

@@ -1,5 +1,5 @@
 route_01: first routed layouts and whole sign-off runs
-=====================================================
+======================================================
 
 The back end was brought up on the RTL of commit 0dbd47b, with the flow's
 back-end scripts as they were then being written (committed afterwards in
