@@ -103,7 +103,7 @@ Units and their clocks
 Unit                       Clock                           Function
 =========================  ==============================  ==================================================
 ``sample_front``           ``fe_clk``                      Pin registers, sample and block counters, fs/4 mixing, buffer clock gate
-``block_handoff``          ``fe_clk`` and ``core_clk``     Two 384-bit block buffers, toggle hand-off, core block register
+``block_handoff``          ``fe_clk`` and ``core_clk``     Two 128-bit block buffers, toggle hand-off, core block register
 ``correlator_core``        ``core_clk``                    Search state machine, block accounting, configuration and window table, status counters, root clock gates
 ``half_chip_sums``         ``core_clk``                    Sums of I and Q over each half chip of the block, shared by the lanes
 ``correlator_lane`` (x8)   ``core_clk``                    Code generator and replica per window slot, dot product, Doppler rotation, one bin a cycle
@@ -132,12 +132,15 @@ Samples and hand-off
 --------------------
 
 The sample front registers ``sample_data`` at the west pins, counts samples
-and blocks from reset, and mixes each sample onto I or Q as a 3-bit signed
-value. The counters and the pin registers run on the free ``fe_clk``, so
+and blocks from reset, and mixes each sample to baseband. A mixed sample has
+one nonzero part, I at even and Q at odd positions, so it is kept in two
+bits: the sign after mixing and the magnitude bit (section Power recovery,
+P3). The counters and the pin registers run on the free ``fe_clk``, so
 block numbers keep counting while no search is armed.
 
-The two 384-bit buffers of ``block_handoff`` are filled in turn on the gated
-buffer clock. A full buffer is offered to the core with a toggle, and its
+The two 128-bit buffers of ``block_handoff`` are filled in turn, each group
+of eight samples by shifting on a gated clock of its own below the buffer
+clock. A full buffer is offered to the core with a toggle, and its
 block number is held beside it from its first sample on. A block is offered
 only if it was captured from its first sample into a free buffer. A block
 that finds both buffers with the core, or that starts while capture is
@@ -178,7 +181,8 @@ block is therefore first reduced to eight half-chip sums of I and eight of
 Q, formed once per block beside the block register and shared by all lanes.
 A dot product is then a signed sum of eight terms instead of 64, which gives
 the 64-tap result of *Interface* exactly, and the lanes receive 96 bits of
-sums instead of the 384-bit block.
+sums instead of the block. In front of the sums each stored sample is
+expanded by its position into the 3-bit signed value of its I or Q part.
 
 The mixer puts each sample on either I or Q, so a half-chip sum has four
 nonzero terms, each odd and at most 3. It is even and lies in -12 to 12, and
@@ -686,17 +690,20 @@ alone cannot meet the limit. The big branches are therefore gated at the
 root, right after the clock switch (the lanes, the bank accumulators, the
 dump and peak units and the allocator). Every other register bank that is
 written only now and then has a gate of its own, opened in the cycle that
-writes it. There are 23 gates in all:
+writes it. There are 40 gates in all:
 
 ===========================================  ==========  =====  ==========================================================
 Gate                                         Clock       Count  Opens while
 ===========================================  ==========  =====  ==========================================================
-Lane                                         core        8      a search is armed or running, or the lane's pipeline
-                                                                holds a bin
+Lane                                         core        8      a search is armed or running, the lane's pipeline
+                                                                holds a bin, or its slot gate is open
+Lane slot state (below the lane gate)        core        8      the cycle before a write of slot state (``slot_write``)
 Bank accumulators and SRAM clocks            core        1      a search is armed or running, peaks are being reported,
                                                                 or a read-out is running
 Dump and peak units                          core        1      a dump is requested or running, or the peak unit is busy
-Allocator sweep logic                        core        1      a search is armed or running
+Allocator sweep logic                        core        1      a search is armed or running, or the ring turns
+Carrier and code-rate ring, half-chip sums   core        1      the ring turns (``ring_turning``)
+Block number and its increment               core        1      the cycle of a block step and the two after it
 Configuration, window table, start block     core        1      a ``CONFIG``, ``WINDOW`` or ``START`` is executed
 Core block register                          core        1      a block is taken (``block_take``)
 Available block number                       core        1      the hand-off offers a new block
@@ -708,11 +715,12 @@ Command FIFO first-word register             core        1      a word moves int
 Command FIFO storage                         host        1      a word is pushed (``cmd_valid`` and ``cmd_ready``)
 Result FIFO first-word register              host        1      a word moves into the register
 Sample front buffers                         fe          1      the capture enable is set (a search is armed or running)
+Buffer groups (below the buffer gate)        fe          16     a sample of the group goes into the buffer being filled
 Held block numbers                           fe          1      the first sample of a block goes into a free buffer
 ===========================================  ==========  =====  ==========================================================
 
 The bank gate also clocks the crossbar and the read-out pipeline, and the
-allocator gate clocks the half-chip sums and the block-number comparisons.
+allocator gate clocks the block-number comparisons.
 The lane, bank, dump and allocator gates stay open for three more cycles
 after a ``START`` or ``ABORT``, which reach the lanes through the allocator.
 The mixer has no registers of its own and feeds the gated buffers.
@@ -721,11 +729,14 @@ The search state machine with its block accounting and status counters, the
 control of the decoder and the formatter, the pointers and synchronizers of
 both FIFOs, and the clock switch stay ungated, so that a command can always
 wake the block and a queued result always leaves. The fe-side pin registers,
-the sample and block counters, the hand-off toggles with their synchronizers
-and the core's current block number stay ungated too, so that block numbers
-keep counting through idle. A fine search started at a future block after a
-long idle time thus gets the right code phase. The gate enables come from
-ungated logic.
+the sample and block counters and the hand-off toggles with their
+synchronizers stay ungated too, and the core's current block number steps
+behind a gate that each step opens, so that block numbers keep counting
+through idle. A fine search started at a future block after a long idle
+time thus gets the right code phase. The enables come from ungated logic, with two exceptions. ``ring_turning``
+runs on the allocator's clock and ``slot_write`` on the lane's, and each
+also holds its parent gate open, so that neither can be stopped while it
+is high.
 
 With these gates, the flops clocked in idle fell from 1,548 to 427 on
 ``core_clk``, from 344 to 56 on ``host_clk`` and from 123 to 59 on
@@ -785,8 +796,8 @@ Sample front buffer gate (fe)       769 sinks, open 92.5%; tree 0.55 mW, sink   
                                     pins 1.15 mW. The two buffers' 768            filled by shifting, with a gate for
                                     registers hold in 99.9% of their clocked      each group of eight samples
                                     cycles, and each sample's slot is written
-                                    once a block. In the fine window the hand-off
-                                    takes 1.53 mW of 23.8 mW
+                                    once a block. In the fine window the
+                                    hand-off takes 1.53 mW of 23.6 mW
 Core block number (ungated)         65 registers (``current_block`` and its two   P4: a gate for the block number and
                                     increment halves) on the free core clock,     its increment, for idle
                                     holding in every idle cycle; about 0.2 mW of
@@ -810,9 +821,15 @@ while the ring turns. Its enable is a register in the allocator,
 ``ring_turning``, on the same clock as ``turn_left`` and loaded from its next
 value, so it is high exactly in the cycles in which ``turn_left`` is not zero.
 The sums load in the first of those cycles, because a block that is swept is
-always a block command that starts a turn. The registers keep their
-own enables, so a gate that opens too often costs power and never changes a
-result. Estimated saving: 3.9 mW of sink pins and 2.0 mW of tree at
+always a block command that starts a turn. An ``ABORT`` in the cycle of that
+block command cancels the turn but not the load, so ``ring_turning`` is also
+set by a block command that sweeps. ``ring_turning`` also holds the
+allocator gate open: a short final dump can end the search within the last
+block's turn, and an allocator stopped there would leave the ring gate open
+through idle. The half-chip sums keep their own load enable. The ring has none: its gate
+passes exactly the edges of a turn, and the one extra edge after an
+``ABORT`` in a block decision moves a ring that the next search's clearing
+turn overwrites anyway. This saves the ring's 1,024 enable multiplexers. Estimated saving: 3.9 mW of sink pins and 2.0 mW of tree at
 high rate (5.8 mW), 2.3 mW in the fine window. Cost: one clock gate, one
 register, about 30 tree cells moved from one root gate to the other.
 
@@ -822,10 +839,12 @@ written only by the slot engine (seek and code step, one cycle a slot and
 block after the search's seek), by the search start and by a correlated
 block's start. It moves to a new gate in each lane, ``slot_gate``, below the
 lane gate, opened by a register, ``slot_write``, set in the cycle before
-each such write. ``slot_write`` runs on the free core clock, because the
-search start's write comes in the first cycle in which the lane gate opens,
-and a register behind that gate could not have been set for it (*Design
-review*, release 2.0, row G3).
+each such write. ``slot_write`` runs on the lane clock, and the lane gate's
+enable also holds it, so that an engine step under way when the search ends
+is finished and closes the slot gate. The search start's write needs
+``slot_write`` set at the edge before it, and the lane gate passes that edge
+because its enable holds the start request (*Design review*, release 2.0,
+row G3). The slot registers keep their own enables.
 ``slot_write`` is computed from the engine's next state and from the next
 values of the allocator's block and search pulses, which the allocator gives
 beside the pulses, so the gate's enable comes straight from a flop. Estimated saving: 0.25 mW of sink pins and 0.19 mW of tree a lane,
@@ -841,9 +860,11 @@ the magnitude of the nonzero part after mixing, and the core expands them by
 position into I and Q in front of the half-chip sums. Bit 1 of a pair is the
 sign (1 for negative) and bit 0 selects magnitude 3 over 1. A buffer is 128 bits
 and the core block register 128 bits, both 384 before. Each buffer is filled
-in groups of eight samples (16 bits). A group is a shift register on a gate
-of its own below the buffer gate, opened on the sample strobes of its eight
-samples in the buffer being filled. A new sample enters at the top of its
+in groups of eight samples (16 bits). A group is a shift register on a gate of its own below the buffer gate,
+opened on the sample strobes of its eight samples in the buffer being
+filled. The 16 group gates sit in the sample front, and their enables are
+its registers: the valid sample, its position and a copy of the hand-off's
+fill select, which the hand-off gives as a next value. A new sample enters at the top of its
 group and the group shifts towards bit 0, so after eight shifts sample
 ``8g + i`` stands in bits ``2i + 1`` and ``2i`` of group ``g``, which are
 bits ``16g + 2i + 1`` and ``16g + 2i`` of the buffer (row G5). The group gates sit on the fe tree, which
@@ -859,10 +880,12 @@ cases stay. The hand-off's own output changes from 6 to 2 bits a sample.
 **P4, block number gate.** ``current_block`` and its two increment halves
 change only at three edges: the low half at the step's edge, the high half
 one edge later and ``current_block`` itself one more edge later. They move
-to a root gate opened by a 2-bit counter on the free core clock, loaded from
-the next value of the step (the synchronizer stage that feeds the step's
-edge detector), so that the gate passes exactly those three edges (row
-G4). All three registers keep their reset. Estimated saving: about 0.26 mW
+to a root gate whose enable is the step itself (the synchronized toggle
+against its last value, two registers with reset beside the gate) or a
+2-bit counter that the step loads for the two cycles after it, so that the
+gate passes exactly those three edges (row G4). The step is known only in
+its own cycle, and an enable from one register alone would delay
+``current_block`` by a cycle. All three registers keep their reset. Estimated saving: about 0.26 mW
 in idle at high rate and 0.1 mW at low rate. Cost: one clock gate and a
 2-bit counter.
 
