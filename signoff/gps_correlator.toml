@@ -13,6 +13,8 @@ gds = "$build/final/gps_correlator.gds"
 # Gated-clock activity, checked in every clock gate cell of the top-level
 # testbench's runs. A pulse passed while enable and scan_en are low fails the
 # run. Every lane gate is shut for over 2,000 cycles in each of these runs.
+# In the idle run's idle window (the times that it prints) a gate that
+# passes more than 2% of its clock's edges fails the run.
 [[extra_bench]]
 top = "gate_activity_tb"
 files = [
@@ -22,4 +24,4 @@ files = [
   "tb/gps_correlator_tb.sv",
   "tests/gate_activity_tb.sv",
 ]
-plusargs = ["+test=workload", "+test=rate_switch"]
+plusargs = ["+test=workload", "+test=rate_switch", "+test=idle +idle_start_ns=9414 +idle_end_ns=48514"]
