@@ -670,19 +670,21 @@ the plan carries the fixes.
        flags_layout_01). One more buffer level on the root net costs more
        than the margin.
      - serious
-     - The slot gates go below their lane gates, so the root net gets two
-       gate pins (ring and block number), not ten. Since a lane's branch was
-       the longest in flags_layout_01, the first layouts place the slot
-       gates both ways and keep the one that holds insertion.
-     - ``make check-clocks`` on the release 2.0 layouts (not run yet)
+     - Both placements were laid out (run power_02). The tree builder
+       buffers the root net either way, and the combining gate drove two
+       loads with every gate at the root and three with the slot gates
+       below the lane gates. Insertion was 3.131 ns at the root against
+       3.216 ns below, skew 0.32 against 0.35 ns, so the slot gates stay
+       root gates, at 0.87 mW more in the sustained search.
+     - ``make check-clocks`` (run power_02); insertion checked on every
+       layout
    * - G2
      - The switch's combining gate was sized for its present load, and the
        timed pulse width misses by 5.5 ps at ss. Each fF on its output moves
        the balance of its rising and falling edges by about 4 ps at ss.
      - moderate
-     - Fewer root pins (row G1). The timed rate-switch check runs at both
-       corners on every release 2.0 layout, with the sign of the change
-       stated.
+     - The timed rate-switch check runs at both corners on every release
+       2.0 layout, with the sign of the change stated.
      - ``make rate-switch-ss rate-switch-ff`` (the open item
        ``rate_switch_pulse_timed``)
    * - G3
@@ -692,8 +694,11 @@ the plan carries the fixes.
        ``slot_code`` is lost, and the seek starts from the last search's
        code state, giving wrong code phases in every slot.
      - serious
-     - ``slot_write`` and the block number counter run on the free core
-       clock; ``ring_turning`` runs on the same clock as ``turn_left``.
+     - ``slot_write`` runs on the lane clock and is loaded in the cycle of
+       the start request, in which the lane gate is open because its enable
+       holds that request; the lane gate's enable also holds ``slot_write``,
+       so the lane clock cannot stop while a slot write is pending.
+       ``ring_turning`` runs on the same clock as ``turn_left``.
      - Every bench run that starts a search from idle, ``+test=errors``
        (``ABORT`` then ``START``), and an RTL assertion that every write of
        slot state meets an open slot gate
@@ -704,8 +709,9 @@ the plan carries the fixes.
        start lead check, the block accounting and the code phase of a
        search started after idle go wrong.
      - serious
-     - The counter is loaded from the step's next value, so the gate passes
-       the step's edge and the two after it.
+     - The gate's enable is the step itself (two registers with reset beside
+       the gate) or a counter that the step loads for the two cycles after
+       it, so the gate passes the step's edge and the two after it.
      - ``+test=idle`` (a fine search at a future block after idle), every run
        that counts blocks, and an RTL assertion that each of the three
        registers changes only when the gate is open

@@ -697,7 +697,7 @@ Gate                                         Clock       Count  Opens while
 ===========================================  ==========  =====  ==========================================================
 Lane                                         core        8      a search is armed or running, the lane's pipeline
                                                                 holds a bin, or its slot gate is open
-Lane slot state (below the lane gate)        core        8      the cycle before a write of slot state (``slot_write``)
+Lane slot state                              core        8      the cycle before a write of slot state (``slot_write``)
 Bank accumulators and SRAM clocks            core        1      a search is armed or running, peaks are being reported,
                                                                 or a read-out is running
 Dump and peak units                          core        1      a dump is requested or running, or the peak unit is busy
@@ -837,8 +837,7 @@ register, about 30 tree cells moved from one root gate to the other.
 ``slot_parity`` and ``slot_block_angle`` of both slots, 74 registers) is
 written only by the slot engine (seek and code step, one cycle a slot and
 block after the search's seek), by the search start and by a correlated
-block's start. It moves to a new gate in each lane, ``slot_gate``, below the
-lane gate, opened by a register, ``slot_write``, set in the cycle before
+block's start. It moves to a new root gate in each lane, ``slot_gate``, opened by a register, ``slot_write``, set in the cycle before
 each such write. ``slot_write`` runs on the lane clock, and the lane gate's
 enable also holds it, so that an engine step under way when the search ends
 is finished and closes the slot gate. The search start's write needs
@@ -849,9 +848,12 @@ row G3). The slot registers keep their own enables.
 values of the allocator's block and search pulses, which the allocator gives
 beside the pulses, so the gate's enable comes straight from a flop. Estimated saving: 0.25 mW of sink pins and 0.19 mW of tree a lane,
 3.5 mW for the eight at high rate, 1.5 mW in the fine window. Cost: eight
-clock gates, eight registers and their next-state logic. A slot gate below
-its lane gate adds a gate level on the lane's branch, so the first layouts
-also place the slot gates at the root, to compare the insertion (row G1).
+clock gates, eight registers and their next-state logic. Laid out below
+their lane gates, as the review proposed, the slot gates saved 0.87 mW more
+in the sustained search, but the lane registers became the latest core
+sinks at 3.216 ns against 3.131 ns with the slot gates at the root, with
+0.04 ns more skew and 0.05 ns less setup slack (run power_02). The slot gates
+are therefore root gates (row G1).
 
 **P3, 2-bit buffers.** A mixed sample has one nonzero part, I on even and Q
 on odd positions, and its sign alternates with the position (``+I``, ``-Q``,
@@ -891,11 +893,10 @@ in idle at high rate and 0.1 mW at low rate. Cost: one clock gate and a
 
 Estimated together, P1 to P3 save about 10.8 mW of the sustained search's
 49.1 mW at tt and about 5.3 mW of the fine window's 23.6 mW, and P4 about
-0.26 mW of idle's 4.80 mW. The two new root gates cost about 2.3 uW each in
-idle, when they are closed, and the slot gates behind closed lane gates
-nothing. A further change is held back: the lane gate could close in the 64
-spare cycles of a high-rate block, about 2.0 mW after P2, but its enable
-would have to foresee the block start from the core.
+0.26 mW of idle's 4.80 mW. The ten new root gates cost about 2.3 uW each
+in idle, when they are closed. A further change is held back: the lane gate
+could close in the 64 spare cycles of a high-rate block, about 2.0 mW after
+P2, but its enable would have to foresee the block start from the core.
 
 The sign-off's power figure binds harder than the standard-cell target. Its
 109.25 mW hold 71.4 mW of the SRAM views' power and 37.85 mW of standard
@@ -908,16 +909,16 @@ G7).
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ring gate and the block number gate are root gates beside the others in
-the clock root region, on the switch output's net, which the tree builder
-buffers (it drives 430 ungated registers and 20 gates). The slot gates sit
-below their lane gates, so the root net gets two more gate pins, not ten
-(row G1). One gate level costs about 0.33 ns, and release 1.1 met the
-3.5 ns insertion limit by 17 ps in high rate, so a slot gate must take the
-place of delay that the lane's branch already spends, or the lane's branch
-becomes the longest. Whether the tree builder counts a lower gate's own
-tree when it pads its parent's branch is not known, so the first layouts
-measure it both ways. The fe group gates are a
+The ring gate, the slot gates and the block number gate are root gates
+beside the others, on the switch output's net, which the tree builder
+buffers (it drives 430 ungated registers and the gates), so no core sink
+gets another gate level. One gate level costs about 0.33 ns, and release
+1.1 met the 3.5 ns insertion limit by 17 ps in high rate. The review
+feared that ten more gate pins on that net would slow the longest branch
+(row G1). Measured, the switch's combining gate drives two loads with the
+gates at the root and three with the slot gates below the lane gates, and
+insertion is 3.131 ns in high rate and 3.061 ns in low rate, with a core
+skew of 0.32 ns (run power_02). The fe group gates are a
 second level below the buffer gate, which adds about 0.3 ns on the fe tree;
 ``fe_clk`` has no insertion limit, and skew within its domain stays under
 0.6 ns because the tree builder balances the branch against the pin

@@ -153,6 +153,15 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
      - 629,962 (release 1.2.1)
+   * - `power_02 <power_02.rst>`_
+     - 3772e02 and the slot gates at the root
+     - final layouts of the release 2.0 RTL, slot gates below the lanes or at the root; power by unit
+     - +0.477 or +0.525 (flow, no OCV); insertion 3.216 or 3.131 ns
+     - 0
+     - +0.109 or +0.124 (ff)
+     - 0
+     - not checked
+     - see signoff_06
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
