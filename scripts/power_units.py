@@ -26,7 +26,7 @@ NAMED_UNITS = LANES + [
     (r"u_correlator_core\.g_sum_bank\[\d\]\.", "noncoherent banks"),
     (r"u_correlator_core\.u_dump_unit\.", "dump unit"),
     (r"u_correlator_core\.u_peak_unit\.", "peak unit"),
-    (r"u_correlator_core\.u_(bank|dump|sweep|table)_gate\.", "core clock gates"),
+    (r"u_correlator_core\.u_(bank|dump|sweep|table|ring)_gate\.", "core clock gates"),
     (r"u_correlator_core\.", "other core logic"),
     (r"u_sample_front\.", "sample front"),
     (r"u_block_handoff\.", "block handoff"),
