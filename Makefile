@@ -43,7 +43,7 @@ INIT_HASH := $(call hash,flow/config.mk flow/scan_swap.tcl,$(SYNTH_HASH))
 MACRO_HASH := $(call hash,,$(INIT_HASH))
 TAP_HASH := $(call hash,flow/tapcell.tcl,$(MACRO_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl flow/check_supplies.tcl,$(TAP_HASH))
-PINS_HASH := $(call hash,flow/scan_stitch.tcl,$(PDN_HASH))
+PINS_HASH := $(call hash,flow/scan_stitch.tcl flow/frozen_pins.tcl flow/frozen_pins_table.tcl,$(PDN_HASH))
 GLOBAL_HASH := $(call hash,,$(PINS_HASH))
 RESIZE_HASH := $(call hash,,$(GLOBAL_HASH))
 DETAIL_HASH := $(call hash,flow/tie_padding.tcl,$(RESIZE_HASH))
@@ -357,7 +357,7 @@ early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the checks of every landing
-ci: model-test cases-check function portable sync-delay place check-floorplan check-chains early equivalence
+ci: model-test cases-check function portable sync-delay place check-floorplan check-chains check-pins early equivalence
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk

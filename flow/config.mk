@@ -47,6 +47,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
+export PRE_IO_PLACEMENT_TCL = $(FLOW_FILES)/frozen_pins.tcl
 
 # Placement. The chains are stitched by location after the first global
 # placement, before the pins and the timing-driven placement.

@@ -12,7 +12,7 @@ LAYOUT_STAMP ?= $(STAMPS)/eco.$(ECO_HASH)
 
 # make signoff runs these with the own checks, so that a failure is counted
 # there and the sign-off still runs
-own-checks: power-reports clock-latency scan-chains
+own-checks: power-reports clock-latency scan-chains check-pins
 
 # Activity of the bench's idle and workload windows on POWER_NETLIST. The
 # idle-power check writes the same files, so within one make run they are
@@ -139,3 +139,22 @@ doc-tables: handoff-tables
 	rm -f $(DOC_TABLES)/*.rst
 	cp $(HANDOFF_TABLES)/*.rst $(DOC_TABLES)/
 	head -qn 1 $(DOC_TABLES)/*.rst
+
+# Pins, pin order and die edges of the placed design against the
+# integration notes' pin table of release 1.2.1, with which the chip was
+# floorplanned. The table is written again from the placed DEF by the same
+# script and must be equal but for its note and the run named in its titles.
+PINS_RELEASE = 333fbca
+PINS_CHECK = $(HANDOFF_REPORTS)/pins_check
+
+.PHONY: check-pins
+check-pins: $(STAMPS)/export.$(EXPORT_HASH)
+	rm -rf $(PINS_CHECK) && mkdir -p $(PINS_CHECK)
+	git show $(PINS_RELEASE):doc/tables/pins.rst > $(PINS_CHECK)/release.rst
+	python3 scripts/handoff_tables.py pins $(PLACE_DIR)/gps_correlator.def --run layout --out $(PINS_CHECK)/layout.rst --note "pin check"
+	sed '1d;s/, run [A-Za-z0-9_]*//' $(PINS_CHECK)/release.rst > $(PINS_CHECK)/release.txt
+	sed '1d;s/, run [A-Za-z0-9_]*//' $(PINS_CHECK)/layout.rst > $(PINS_CHECK)/layout.txt
+	test -s $(PINS_CHECK)/release.txt || { echo "PINS FAIL: no pin table of release $(PINS_RELEASE)"; exit 1; }
+	diff $(PINS_CHECK)/release.txt $(PINS_CHECK)/layout.txt > $(PINS_CHECK)/diff.txt || \
+	  { head -n 20 $(PINS_CHECK)/diff.txt; echo "PINS FAIL: the pins differ from release $(PINS_RELEASE)"; exit 1; }
+	echo "PINS PASS: $$(grep -c '^   \* - ' $(PINS_CHECK)/layout.txt) table rows equal to release $(PINS_RELEASE)"
