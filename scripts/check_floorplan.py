@@ -142,8 +142,12 @@ def main():
     macros = [c for c in components if c[1] in (COHERENT, NONCOHERENT)]
     macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in macros)
     start = (cell_area + macro_area) / core_area
-    report.check("starting utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * start:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core")
+
+    # The outline was sized to 46% at the RTL freeze of release 1.1 and is
+    # held since then, so a later netlist may start lower but never higher
+    report.check("starting utilization", start <= START_UTILIZATION + UTILIZATION_TOLERANCE,
+                 f"{100 * start:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, "
+                 f"at most {100 * (START_UTILIZATION + UTILIZATION_TOLERANCE):.1f}%")
     placed_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in sizes)
     print(f"      placed utilization {100 * placed_area / core_area:.1f}% "
           f"({len(components)} instances)")
