@@ -162,6 +162,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - not checked
      - see signoff_06
+   * - `signoff_06 <signoff_06.rst>`_
+     - e9e74e4 (RTL), e10a71e (scripts)
+     - development sign-off of the release 2.0 RTL, pins placed freely: 29 passed, record failed (figures moved on purpose), goals 7 of 7
+     - +0.712 (low_rate +4.17, scan_shift +6.54)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 579,588
+   * - `pins_01 <pins_01.rst>`_
+     - fd61510
+     - final layout with the pins held at release 1.2.1's places; flow timing, pin, floorplan, chain and clock checks
+     - +0.690 (flow, no OCV); insertion 3.339 ns
+     - 0
+     - +0.119 (ff)
+     - 0
+     - not checked
+     - not measured
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables

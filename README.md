@@ -9,46 +9,52 @@ is one flat level in sky130hd with ten SRAM macros, and runs at 81.84 MHz on
 the chip PLL (high rate, coarse-time searches) or at 32.736 MHz on the front
 end's clock (low rate, fine-time searches).
 
-Release 1.2.1 (commit 333fbca) is the shipped block. It added two flags to
-`STATUS` word 0, coherent saturation (bit 11) and noncoherent saturation
-(bit 12), as a functional ECO on the routed layout of release 1.1. This tree
-holds the work towards release 2.0, which lowers the power of a search on
-the same outline and pins. The flags are now part of the RTL, model and
-cases, and the layout is built from them anew. The picture is the layout of
-release 1.2.1.
+Release 1.2.1 (commit 333fbca) is the shipped block. This tree holds the
+work towards release 2.0, which lowers the power of a search on the same
+outline, pins and macros. The saturation flags of release 1.2 are now part
+of the RTL, and four changes gate what release 1.2.1 clocked for nothing: the
+allocator's carrier and code-rate ring and the half-chip sums get a gate of
+their own, each lane's slot state too, the sample buffers keep 2-bit samples
+filled in groups of eight on their own gates, and the block number is
+clocked only when it steps (*Specification*, section Power recovery). The
+picture is the development layout with the pins held at release 1.2.1's
+places (run pins_01).
 
-<img src="runs/layout.png" width="480" alt="Routed design of release 1.2.1: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
+<img src="runs/layout_dev.png" width="480" alt="Routed development layout of release 2.0: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-The figures below are those of release 1.2.1, from commit 333fbca (run
-`signoff_05` in [runs](runs/index.rst), `make signoff` from a clean checkout,
-which rebuilt release 1.1 and built the ECO on it; see
-[doc/release_notes.rst](doc/release_notes.rst)). The sign-off command gave
-**SIGNOFF PASS gps_correlator: 29 passed** on the rebuilt release 1.1 and
-**SIGNOFF PASS gps_correlator_saturation: 29 passed** on the ECO layout,
-with every goal of the ECO met and its frozen check passed. The block is
-**not signed off**: the rate-switch pulse width with delays misses its limit
-on both layouts, and the ECO's clock sinks moved by more than its 5 ps
-target. No layout of this tree has been signed off yet.
+The release 2.0 column comes from run signoff_06, a development sign-off
+of the RTL of commit e9e74e4 with the scripts of e10a71e, whose pins the pin
+placer still placed freely, and from run power_02 for the power at tt. The
+sign-off command gave 29 passed and failed only its record check, whose
+figures (those of release 1.1) moved on purpose; every goal of release 2.0
+passed. Since then the pins are held (commit fd61510, run pins_01), which no
+sign-off has checked yet. The release 1.2.1 column is run signoff_05. The
+block is **not signed off**: the rate-switch pulse width with delays misses
+its limit, and release 2.0 has no run of record yet.
 
-| Target | Limit | Release 1.2.1 (ECO layout) | Release 1.1 (rebuilt) |
+| Target | Limit | Release 2.0 development | Release 1.2.1 |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; ECO: no more than 20 ps under release 1.1 | setup slack +1.047 ns | +0.87 ns |
-| Core clock, low rate | 30.547 ns | setup slack +3.13 ns | +3.12 ns |
-| Scan shift | 40 ns | setup slack +6.33 ns | +6.33 ns |
-| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.083 ns (scan shift, ff) | worst +0.081 ns (scan shift, ff) |
+| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; release 2.0: at least +0.5 ns | setup slack +0.712 ns | +1.047 ns |
+| Core clock, low rate | 30.547 ns | setup slack +4.17 ns | +3.13 ns |
+| Scan shift | 40 ns | setup slack +6.54 ns | +6.33 ns |
+| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.080 ns (scan shift, ff) | +0.083 ns |
+| Power on the sign-off's workload | release 2.0: at most 103.8 mW | 100.37 mW (SRAM views 71.40 mW) | 109.25 mW |
+| Standard cells, sustained coarse search, tt | release 2.0: at most 44.0 mW | 37.50 mW (registers 15.3, clock 11.4, logic 10.9) | 49.1 mW (22.7, 15.0, 11.4) |
+| Standard cells, idle, tt | release 2.0: at most 4.80 mW | 4.33 mW | 4.80 mW |
+| Idle share | 15% of a coarse search's standard-cell power | 11.5% at tt | 9.8% |
+| Fine search at low rate on fe_clk, PLL stopped, tt | no target | 17.46 mW of standard cells | 23.55 mW (run power_01) |
+| Standard-cell area | release 2.0: no larger than 629,962 um2 | 579,588 um2 | 629,962 um2 |
 | Throughput | 2,560 bin updates per block at high rate, 1,024 at low rate | 2,560 and 1,024 | 2,560 and 1,024 |
-| Size | about 38,000 instances planned, 76,000 ceiling | 45,222 cells synthesized from the patched RTL, 53,209 placed | 45,358 synthesized, 52,956 placed |
-| ECO cells | at most 300 added, none moved, none removed but the 7 the patch replaces | 256 cells added, 7 removed (the gates that the patch replaces), 183 resized in place, 0 moved; 1,259 nets routed again | |
-| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.482 ns high rate, 3.361 ns low rate | 3.483 ns high rate, 3.361 ns low rate |
-| Existing core_clk sinks (ECO) | moved by at most 5 ps | **13.7 ps: open** | |
-| Clock slew | 150 ps at tt | 104.4 ps | 104.2 ps |
-| Skew in each domain | 0.6 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns | core 0.35, fe 0.38, host 0.03, pll 0.24, scan 0.55 ns |
-| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 router violations, 0 DRC markers | 0 router violations, 0 DRC markers |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.041% (an estimate, see below) | 0.041% |
-| Idle power | 15% of a coarse search's standard-cell power | 9.8% at tt | 9.8% at tt |
-| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.1039 ns (ss) and 6.1069 ns (ff): open** | with delays 6.1040 ns (ss), 6.1070 ns (ff): open |
-| Scan | 16 chains | 16 chains of 625 to 629 flops with 4 lockup latches, all flushed | 16 chains of 625 or 626 flops |
-| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 | coverage 99.6% lines, 98.5% branches; mutants 28 of 30 and 20 of 20 |
+| Size | about 38,000 instances planned, 76,000 ceiling | 44,074 synthesized, 50,989 placed | 45,222, 53,209 |
+| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.131 ns high rate, 3.061 ns low rate (pins held: 3.339, 3.273 ns) | 3.482, 3.361 ns |
+| Clock slew | 150 ps at tt | 105.9 ps | 104.4 ps |
+| Skew in each domain | 0.6 ns | core 0.32, fe 0.30 ns, the others under 0.45 ns | core 0.35, fe 0.38 ns |
+| Outline, pins, macros | as release 1.2.1 | outline and macros held; pins held since fd61510 (pin check passes, run pins_01) | |
+| Routing layers | signals met1 to met4, power met4 and met5 | held; 0 DRC markers | held; 0 |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.041% (an estimate) | 0.041% |
+| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.0660 ns (ss) and 6.1053 ns (ff), pins held 6.0946 and 6.1044 ns: open** | 6.1039, 6.1069 ns: open |
+| Scan | 16 chains | 16 chains of 578 or 579 flops, all flushed | 16 chains of 625 to 629 |
+| Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 30 of 30 and 20 of 20 | 99.6%, 98.5%; 29 of 30, 20 of 20 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 115 of 115 | 115 of 115 |
 
 LANES is 8: six lanes would miss the specification's 320 bin updates per
@@ -57,12 +63,16 @@ so sign-off's timing is already flat timing of the whole design.
 
 ## Release 2.0 in progress
 
-- The saturation flags are in `rtl/`, `model/` and `tests/cases/`, and the
-  ECO's patch, configuration and make rules are retired. Release 1.2.1
-  stays buildable from its commit (below).
-- The power of release 1.2.1 is being reported by unit and kind, and the
-  plan for lowering it goes into the specification and the design review
-  before any RTL change.
+- Done: the flags in the RTL with the cases of the specification's lock; the
+  power of release 1.2.1 by unit and kind, with the clock tree by gate and
+  the registers clocked while they hold (run power_01); the plan in the
+  specification and its review (*Design review*, rows G1 to G10); the
+  targets as sign-off goals and own checks; the RTL of the four changes;
+  two placements of the slot gates (run power_02); a development sign-off
+  (run signoff_06); pins held at release 1.2.1's places (run pins_01).
+- Next: the timed pulse width at the switch for the new root load, a
+  sign-off of the layout with the pins held, the RTL freeze, and `make
+  signoff` from a clean checkout as the run of record with `--record`.
 
 ## RTL freeze
 
@@ -71,20 +81,23 @@ only through its ECO patch. The RTL of release 2.0 is not frozen yet.
 
 ## What is open
 
-- **Rate-switch pulse width with delays**, on both layouts: 6.1039 ns (ss) and 6.1069 ns (ff) on
-  the ECO layout, 6.1040 ns (ss) and 6.1070 ns (ff) on release 1.1, against
-  6.1095 ns, after three designs of the switch path (run rate_switch_timed).
-  The limit is exactly half the period of an ideal 50% source. Without
-  delays it passes.
+- **Rate-switch pulse width with delays**: on the release 2.0 development
+  layout with the pins held the narrowest core_clk pulse is 6.0946 ns (ss)
+  and 6.1044 ns (ff) against 6.1095 ns; on release 1.2.1 it was 6.1039 and
+  6.1069 ns after three designs of the switch path (run rate_switch_timed).
+  The switch's combining gate drives a different load on the new root net,
+  and its gates were sized for the old one (run signoff_06). Without delays
+  it passes.
+- The layout with the pins held has not been through the sign-off command;
+  its insertion margin is 0.16 ns and its flow setup +0.69 ns.
 - **Clock sinks of the ECO** (release 1.2.1 only): existing core_clk sinks
   moved by up to 13.7 ps against the ECO's 5 ps (*Release notes*, release
   1.2.1). The item retired with the ECO.
-- The core_clk insertion margin is small in high rate (17 ps on release 1.1, 18 ps on the ECO layout).
-- Hold at the fast corner in scan shift is +0.081 ns.
-- Mutant survivors: a lane clock gate's test enable stuck at 1 and the dump
-  unit's `sequence_bin` without reset (release 1.1,
-  [doc/verification.rst](doc/verification.rst)); on release 1.2.1 the
-  test-enable mutant alone.
+- Hold at the fast corner in scan shift is +0.080 ns.
+- The gated-clock activity bench, which catches the lane gate's test-enable
+  mutant and the block number gate's power-only mutant, is an extra bench,
+  which the sign-off does not count at a release; the locked bench alone
+  catches 28 of 30.
 - The IR figure is sign-off's, with the grid fed over all 69 met5 pin shapes
   of each rail. The SRAMs' views are typical only, so SRAM-bound timing and
   power figures are estimates.
@@ -104,11 +117,13 @@ which runs the model's unit tests, checks that the committed cases are the
 model's, runs sign-off's lock, design, bench and mutant checks, runs the
 random synchronizer delay check and the check that the layout scripts use
 only OpenROAD's commands, lays the block out through placement with its
-floorplan and scan-chain checks, runs sign-off's early check and proves the
-placed netlist equal to the RTL.
+floorplan, scan-chain and pin checks, runs sign-off's early check and proves
+the placed netlist equal to the RTL. It took 25 minutes on commit 5ce07ce.
 
 `make signoff` builds the block from a clean checkout to GDS, runs its own
-checks and the sign-off (`signoff/gps_correlator.toml`).
+checks and the sign-off (`signoff/gps_correlator.toml`). `make power-units`
+and `make clock-activity` report a layout's power by unit and kind and its
+clock tree by gate (runs power_01 and power_02).
 
 Release 1.2.1 is built from its own commit:
 
