@@ -76,8 +76,10 @@ so sign-off's timing is already flat timing of the whole design.
 
 ## RTL freeze
 
-Release 1.1's RTL was frozen at commit b1ba3e4, and release 1.2.1 changed it
-only through its ECO patch. The RTL of release 2.0 is not frozen yet.
+The RTL of release 2.0 is frozen at commit e9e74e4: rtl/ is not changed
+after it for release 2.0, and the release is laid out from it. Release 1.1's
+RTL was frozen at commit b1ba3e4, and release 1.2.1 changed it only through
+its ECO patch.
 
 ## What is open
 
