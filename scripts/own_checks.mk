@@ -50,7 +50,7 @@ RATE_SDF_DIR = $(CHECKS_DIR)/sdf
 RATE_LIBS_ss_100C_1v60 = $(SLOW_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro).lib)
 RATE_LIBS_ff_n40C_1v95 = $(FAST_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro)_fast.lib)
 
-$(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/write_sdf.tcl constraints/electrical.sdc | $(STAMPS)/views.$(VIEWS_HASH)
+$(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/write_sdf.tcl flow/switch_path.tcl constraints/electrical.sdc | $(STAMPS)/views.$(VIEWS_HASH)
 	mkdir -p $(RATE_SDF_DIR)
 	SDF_LIBS="$(RATE_LIBS_$*)" SDF_DB=$(RATE_DB) SDF_SPEF=$(RATE_SPEF_DIR)/gps_correlator_$*.spef SDF_SDC=constraints/electrical.sdc \
 	SDF_FILE=$@ SDF_REPORT=$(RATE_SDF_DIR)/$*_stages.txt \
@@ -69,6 +69,27 @@ rate-switch-ss: $(RATE_SDF_DIR)/ss_100C_1v60.sdf
 
 rate-switch-ff: $(RATE_SDF_DIR)/ff_n40C_1v95.sdf
 	$(call rate_switch_timed,ff_n40C_1v95)
+
+# A study, not a check: the duty-cycle distortion of the pll_clk path for
+# every set of cells that the chain's end stages and the switch gates could
+# take in place, on the routed wires of the layout, at both corners
+SWAP_INSTANCES = pll_chain_0 pll_chain_11 u_clock_switch.u_pll_gate u_clock_switch.u_combine
+SWAP_CELLS_pll_chain_0 = inv_1,inv_2,clkinv_1,clkinv_2
+SWAP_CELLS_pll_chain_11 = inv_1,inv_2,inv_4,clkinv_1,clkinv_2,clkinv_4
+SWAP_CELLS_u_clock_switch.u_pll_gate = nand3b_1,nand3b_2,nand3b_4
+SWAP_CELLS_u_clock_switch.u_combine = nand3_1,nand3_2,nand3_4
+SWAP_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: pll-swaps
+$(RATE_SDF_DIR)/swaps_%.txt: $(RATE_SDF_DIR)/%.sdf scripts/pll_path_swaps.tcl flow/switch_path.tcl
+	SWAP_LIBS="$(RATE_LIBS_$*)" SWAP_DB=$(RATE_DB) SWAP_SPEF=$(RATE_SPEF_DIR)/gps_correlator_$*.spef SWAP_SDC=constraints/electrical.sdc \
+	SWAP_SETS="$(foreach inst,$(SWAP_INSTANCES),$(inst)=$(SWAP_CELLS_$(inst)))" SWAP_TABLE=$@.part \
+	  $(call run_router,scripts/pll_path_swaps.tcl,$(RATE_SDF_DIR)/swaps_$*.log) || { tail -n 5 $(RATE_SDF_DIR)/swaps_$*.log; exit 1; }
+	mv $@.part $@
+
+pll-swaps: $(SWAP_CORNERS:%=$(RATE_SDF_DIR)/swaps_%.txt) scripts/pll_path_swaps.py
+	python3 scripts/pll_path_swaps.py --instances $(SWAP_INSTANCES) --out $(RATE_SDF_DIR)/swaps.txt \
+	  $(foreach corner,$(SWAP_CORNERS),--corner $(corner) $(RATE_SDF_DIR)/swaps_$(corner).txt $(RATE_SDF_DIR)/$(corner)_stages.txt)
 
 # No unknown control output after both resets at their minimum length, on
 # the RTL or on RESET_NETLIST
