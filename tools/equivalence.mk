@@ -66,3 +66,11 @@ equivalence-rtl: $(STAMPS)/views.$(VIEWS_HASH)
 	  $(EQUIVALENCE_CHECKER) --config job.yaml > eqcheck.out 2>&1 || \
 	  { status=$$?; tail -n 20 eqcheck.out; echo "equivalence-rtl: exit $$status"; exit 1; }
 	grep 'Verdict: EQUIVALENT' $(RTL_EQUIVALENCE_DIR)/eqcheck.out
+
+# The same proof for the final database, the netlist that is handed off. The
+# sign-off's rtl check compares the same pair, but leaves a few hundred
+# compare points to random runs; this proof leaves none. An own check.
+.PHONY: equivalence-final
+equivalence-final: $(STAMPS)/final.$(FINAL_HASH)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NEEDS= EQUIVALENCE_DB=$(RESULTS)/6_final.odb \
+	  EQUIVALENCE_DIR=$(BUILD)/equivalence_final
