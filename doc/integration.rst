@@ -13,8 +13,38 @@ timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
 they are kept with the notes. The tables in this tree describe the layout
-of release 1.2.1, until release 2.0 writes its own. Figures in the text that
-do not come from those tables name their run.
+of release 2.0 (run signoff_07, commit 15d4974); those of release 1.2.1 are
+in the tree of commit 9b7fff0. Figures in the text that do not come from
+those tables name their run.
+
+Release 2.0
+-----------
+
+Release 2.0 takes less power in a search and changes nothing at the pins.
+The ports, pin shapes and their places, the outline, the macros and their
+orientations, the power straps, the clocks, modes and constraints and the
+crossings are those of release 1.2.1, and the result packets, including the
+saturation flags of release 1.2, are unchanged (*Interface*). The layout
+was built anew from the release's RTL (frozen at commit e9e74e4), with
+every signal pin held at release 1.2.1's place; the pin table below equals
+release 1.2.1's row for row.
+
+Inside, four groups of registers that release 1.2.1 clocked while they held
+now sit behind clock gates of their own (*Specification*, section Power
+recovery): the allocator's carrier and code-rate ring with the half-chip
+sums, each lane's slot state, the sample buffers, which now hold 2-bit
+samples filled in groups of eight, and the block number. For the chip this
+moves three things:
+
+- Power: the sustained coarse search takes 37.7 mW of standard cells at tt
+  against 49.1 mW, idle 4.50 against 4.80 mW, and sign-off's workload
+  100.4 against 109.3 mW (table in section Power).
+- Clock insertion: the ``fe_clk`` pin now reaches 382 registers, not 893,
+  and their mean arrival at ss is 3.802 ns against 3.673 ns; the core's
+  mean arrival from ``pll_clk`` fell from 4.775 to 4.649 ns (insertion
+  table). The Liberty views carry the new figures.
+- Scan: the chains hold 9,258 flops, 578 or 579 a chain, against 10,014 and
+  625 to 629 (scan table). ``scan_en`` opens the new gates like the others.
 
 Release 1.2
 -----------
@@ -129,10 +159,11 @@ asynchronous, so the chip's power control must synchronize ``rate_ack``
 before it reads it. A switch settles within 4 cycles of the outgoing clock
 and 4 of the incoming one, at most 171 ns, and no ``core_clk`` pulse is
 narrower than 6.11 ns (*Interface*, section Rate switch). In run
-``signoff_03`` the rate-switch check made 600 switches on the routed netlist.
+``signoff_07`` the rate-switch check made 600 switches on the routed netlist.
 Without delays the narrowest pulse was 6.1095 ns. With the SDF delays of the
-slow and the fast corner the narrowest pulse was 6.1040 ns (ss) and
-6.1070 ns (ff), 5.5 and 2.5 ps short of the limit. That miss is open. Part
+slow and the fast corner the narrowest pulse was 6.0946 ns (ss) and
+6.1044 ns (ff), 14.9 and 5.1 ps short of the limit (release 1.2.1: 6.1039
+and 6.1069 ns). That miss is open. Part
 of it is the pin driver that the constraints assume (``buf_2``), which
 passes the rising edge of ``pll_clk`` 19 ps (ss) and 11 ps (ff) later than
 the falling one, so a chip clock buffer with more even edges narrows the
@@ -235,7 +266,7 @@ the only test mode that is timed and signed off, and its slack as the
 hand-off views give it is in section Hand-off views. The shift constraints
 hold ``scan_en`` at 1, so its change between shift and capture is timed
 only in the layout flow's constraints, and capture itself is not timed. In
-run ``signoff_03`` the scan flush check shifted a pattern through all 16
+run ``signoff_07`` the scan flush check shifted a pattern through all 16
 chains with the functional clocks running.
 
 Power
@@ -251,7 +282,7 @@ straps across the full width of the block, where the chip's grid joins it.
 The specification allows 3% static IR drop per rail, with each SRAM at
 4 mW. The drop counts from the chip's supply to the rails of the cells, so
 the chip's grid and the block share it, because their drops add. In run
-``signoff_03`` the sign-off measured 0.037% on ``VDD`` and 0.041% on ``VSS``
+``signoff_07`` the sign-off measured 0.037% on ``VDD`` and 0.041% on ``VSS``
 inside the block, with the grid fed at every met5 strap of each rail. The
 chip's grid may therefore drop up to 2.95% per rail (53 mV) from its supply
 to the straps, provided it joins every strap. A chip grid that joins fewer

@@ -1,6 +1,182 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 lowers the power of a search on the outline, pins and macros of
+release 1.2.1, with the saturation flags of release 1.2 in the RTL. Its RTL
+is frozen at commit e9e74e4, and the release is commit 15d4974; between the
+two, the layout flow came to hold the pins at release 1.2.1's places, the
+floorplan check's starting utilization became an upper bound, and scripts
+for the power study were added. ``make signoff`` from a clean checkout of
+that commit built and judged the layout (run signoff_07). Later commits add
+the sign-off's time setting, an own proof of the final netlist, a study
+script of the PLL path, run records, documents and the generated tables.
+
+The sign-off command gave **SIGNOFF FAIL gps_correlator: 28 passed; failed:
+rtl** in both runs of signoff_07, with every goal of release 2.0 met. The
+rtl check ran out of time on the RTL as written and failed on an optimised
+reading whose array registers have other names. With the tools' time-outs
+at three times their defaults it passes on the same build (7 of 7), and the
+configuration holds ``patience = 3`` from commit cd7b482. The
+project's own proof of the final netlist against the RTL passes. The block
+is still not signed off, because of the timed rate-switch pulse width.
+
+Changes since 1.2.1:
+
+- **Saturation flags in the RTL.** The hunks of release 1.2's patch are in
+  the RTL, model and bench, and the model's cases equal the specification's
+  locked ones. The ECO's patch, configuration, make rules and checks
+  retired; release 1.2.1 is still built from its commit.
+- **Four clock gates** (*Specification*, section Power recovery; *Design
+  review*, rows G1 to G10), chosen from the power of release 1.2.1 by unit
+  (run power_01):
+
+  - P1, a ring gate for the allocator's 1,024 carrier and code-rate ring
+    registers and the half-chip sums, opened by the registered
+    ``ring_turning``: the allocator falls from 4.14 to 0.44 mW and the sums
+    from 0.38 to 0.04 mW in the sustained search at tt.
+  - P2, a slot gate for each lane's slot state, at the root, opened by
+    ``slot_write``: the eight lanes fall from 12.70 to 10.77 mW.
+  - P3, 2-bit sample buffers filled by shifting in groups of eight on 16
+    gates below the buffer gate: the block hand-off falls from 1.81 to
+    0.17 mW, and from 1.70 to 0.13 mW in the fine window.
+  - P4, a gate for the block number: the block hand-off takes 0.11 mW in
+    idle against 0.59 mW.
+
+  The clock tree falls from 14.80 to 11.19 mW. Every gate has assertions
+  in the bench, its enable comes from a register with a reset, and
+  ``scan_en`` opens it.
+- **Pins held.** A hook before the pin placer gives every signal pin the
+  shape and place of release 1.2.1 from a table generated from its final
+  DEF, and ``make check-pins`` (in CI and the own checks) compares the
+  placed pin table with the integration notes' table of release 1.2.1:
+  26 of 26 rows equal. With the pins placed freely 18 rows moved by up to
+  53 um (run pins_01).
+- **Root gates held at their wrappers' size**, since the tree builder's
+  resizing of the bank gate missed insertion by 16 ps (run
+  flags_layout_01).
+- **Gated-clock activity bench**, an extra bench that fails when a clock
+  gate passes a pulse while its enable and ``scan_en`` are low, when a gate
+  never shuts, or when a gate is open for more than 2% of the idle window.
+  It catches release 1.1's surviving mutant of the lane gate's test enable.
+- **Power targets** in the idle-power own check (at tt, sustained at most
+  44.0 mW and idle at most 4.80 mW) and the goals ``power_mw`` at most
+  103.8 mW, ``cell_area_um2`` at most 629,962 um2 and high-rate setup at ss
+  at least +0.5 ns in the sign-off's configuration.
+
+Release 2.0 against its targets and release 1.2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 1.2.1 (signoff_05)
+     - Release 2.0 (signoff_07)
+   * - Power on sign-off's workload
+     - at most 103.8 mW
+     - 109.25 mW
+     - 100.44 mW
+   * - Registers, clock, logic in that figure
+     -
+     - 18.29, 12.25, 7.31 mW
+     - 12.40, 9.53, 7.10 mW
+   * - Standard cells, sustained search, tt (power_01, power_03)
+     - at most 44.0 mW
+     - 49.08 mW (22.72, 14.99, 11.37)
+     - 37.68 mW (15.24, 11.40, 11.04)
+   * - Standard cells, idle, tt
+     - at most 4.80 mW
+     - 4.80 mW
+     - 4.49 mW
+   * - Idle share at tt
+     - 15%
+     - 9.8%
+     - 11.9%
+   * - Fine search at low rate, PLL stopped, tt
+     - no target
+     - 23.55 mW
+     - 17.54 mW
+   * - Standard-cell area
+     - at most 629,962 um2
+     - 629,962 um2
+     - 583,672 um2
+   * - Setup, ``high_rate`` at ss
+     - at least +0.5 ns
+     - +1.047 ns
+     - +0.870 ns
+   * - Setup, ``low_rate`` and ``scan_shift`` at ss
+     - 0
+     - +3.13, +6.33 ns
+     - +4.137, +6.199 ns
+   * - Worst hold, every mode
+     - 0
+     - +0.083 ns (scan shift, ff)
+     - +0.099 ns (scan shift, ff)
+   * - ``core_clk`` insertion, ``high_rate`` and ``low_rate``
+     - 3.5 ns
+     - 3.482, 3.361 ns
+     - 3.339, 3.273 ns
+   * - Core skew
+     - 0.6 ns
+     - 0.35 ns
+     - 0.33 ns
+   * - Worst clock slew at tt
+     - 150 ps
+     - 104.4 ps
+     - 101.8 ps
+   * - Narrowest ``core_clk`` pulse with delays, ss and ff
+     - 6.1095 ns
+     - 6.1039, 6.1069 ns
+     - 6.0946, 6.1044 ns (open)
+   * - Cells synthesized, placed
+     -
+     - 45,222, 53,209
+     - 44,074, 50,968
+   * - Scan flops, chains
+     - 16 chains
+     - 10,014 in 16
+     - 9,258 in 16
+   * - Coverage, lines and branches
+     - 90%
+     - 99.6%, 98.5%
+     - 99.6%, 98.5%
+   * - Mutants, all and control
+     - 85%, 70%
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20 (28 of 30 by the locked bench alone)
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 3%
+     - 0.037%, 0.041%
+     - 0.037%, 0.041%
+
+The own checks passed as in release 1.2.1: the rate switch without delays
+(600 switches), four-state reset, random synchronizer delay (300 runs),
+scan flush through all 16 chains, idle power (11.9% of sustained) and the
+power targets (37.70 and 4.50 mW), skew and insertion, the chains, the
+floorplan, the pins and the views (115 of 115). The timed rate switch
+missed, as in every release.
+
+Still open:
+
+- Rate-switch pulse width with delays: 6.0946 ns (ss) and 6.1044 ns (ff)
+  against 6.1095 ns. Of the 20.5 ps that the ss figure moved from release
+  1.2.1, 17.0 ps come from the routing of the PLL chain and 9.6 ps from the
+  combining gate's new load on the root net (which moves ff the other way),
+  and no in-place choice of the chain's end cells and the switch gates
+  among 216 comes within the 0.1 ps that the limit leaves at both corners;
+  the best leaves 6.9 ps (run rate_switch_timed, section Release 2.0).
+- The sign-off's rtl check in the run of record failed from the default
+  time-outs; with ``patience = 3`` it passes on the same build, and no whole
+  ``make signoff`` has run with that setting yet.
+- The gated-clock activity bench is an extra bench, which the sign-off does
+  not count at a release; the locked bench alone catches 28 of 30 mutants.
+- The other open items of release 1.1 stand. Release 1.2.1's open item on
+  its ECO's clock sinks retired with the ECO (its own notes below).
+
+
 Release 1.2.1
 -------------
 

@@ -918,7 +918,9 @@ feared that ten more gate pins on that net would slow the longest branch
 (row G1). Measured, the switch's combining gate drives two loads with the
 gates at the root and three with the slot gates below the lane gates, and
 insertion is 3.131 ns in high rate and 3.061 ns in low rate, with a core
-skew of 0.32 ns (run power_02). The fe group gates are a
+skew of 0.32 ns (run power_02). With the pins held at release 1.2.1's
+places, the layout of release 2.0 has 3.339 ns in high rate and 3.273 ns in
+low rate, with a core skew of 0.33 ns (runs pins_01 and signoff_07). The fe group gates are a
 second level below the buffer gate, which adds about 0.3 ns on the fe tree;
 ``fe_clk`` has no insertion limit, and skew within its domain stays under
 0.6 ns because the tree builder balances the branch against the pin

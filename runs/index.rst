@@ -180,6 +180,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - not checked
      - not measured
+   * - `signoff_07 <signoff_07.rst>`_
+     - 15d4974 (release 2.0; RTL e9e74e4)
+     - make signoff from a clean checkout, twice: 28 passed, rtl failed from the default time-outs (passes with patience 3 on the same build), goals 7 of 7; timed pulse open
+     - +0.870 (low_rate +4.137, scan_shift +6.199)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 583,672
+   * - `power_03 <power_03.rst>`_
+     - 15d4974
+     - power of release 2.0 by unit and kind, clock tree by gate, against release 1.2.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
@@ -199,7 +217,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of both configurations: release 1.1
-rebuilt, written in ``signoff_04`` and compared, equal, in ``signoff_05``;
-the ECO layout of release 1.2.1, written in ``signoff_05``. The sign-off
+``signoff.csv`` holds the main figures of release 2.0 (``gps_correlator``),
+written in ``signoff_07``, and those of the ECO layout of release 1.2.1
+(``gps_correlator_saturation``), written in ``signoff_05``; release 1.1's
+rows, compared equal in ``signoff_05``, are in its history. The sign-off
 command's record check compares later runs with it.

@@ -213,3 +213,49 @@ wires to antenna diodes, which have no timed input. The timer warns that
 12,167 cell arcs (adders and XOR gates) share their pins and condition with an
 arc of the other sense, so a simulator may take only one of them, which
 touches data paths and not the clock path.
+
+Release 2.0
+-----------
+
+On the layout of release 2.0 (run signoff_07, commit 15d4974; the same
+layout as run pins_01) the chain, its cells and the switch gates are those
+of release 1.2.1, and the narrowest pulse is 6.0946 ns at ss (a low pulse)
+and 6.1044 ns at ff (a high pulse), against 6.1039 and 6.1069 ns. The stage
+lists of both layouts (``build/checks/sdf/*_stages.txt``) split the move
+(ps, a plus sign stretches the high pulse, cumulative from the pin):
+
+==========================================  ===============  ===============  ===============  ===============
+Point                                       ss, release      ss, release      ff, release      ff, release
+                                            1.2.1            2.0              1.2.1            2.0
+==========================================  ===============  ===============  ===============  ===============
+After the first stage                       +47.5            +46.8            +43.8            +43.4
+After the fourth, sixth, eighth and tenth   +34.5, +28.0,    +36.8, +37.2,    +17.5, +15.3,    +18.5, +18.6,
+inverter                                    +23.2, +19.2     +36.7, +37.2     +13.3, +12.9     +18.1, +18.0
+At the switch gate's input (last stage)     +2.7             +19.7            +3.3             +8.2
+After the switch gate                       -60.9            -50.0            +16.3            +21.9
+At the switch output                        -5.8             +14.7            -2.6             -5.1
+==========================================  ===============  ===============  ===============  ===============
+
+Of the 20.5 ps that the ss figure moved, the chain takes +17.0 ps: in
+release 1.2.1 each pair of its inverters gave back about 4 ps, and in
+release 2.0, on other wires of the same length, the pairs hold their offset.
+The switch gate adds -6.1 ps and the combining gate, which drives the new
+root net, +9.6 ps. At ff the chain adds +4.9 ps, the switch gate +0.7 ps
+and the combining gate -8.1 ps. So the combining gate's new load moves the
+two corners in opposite directions, and the larger part at ss is the
+routing of the chain, which the first release's choice of end cells had
+absorbed by chance.
+
+The cells were not chosen again for the new wires. On this layout's routed
+wires, ``make pll-swaps`` (``scripts/pll_path_swaps.tcl``) timed every set
+of first stage (``inv_1``, ``inv_2``, ``clkinv_1``, ``clkinv_2``), last
+stage (``inv_1``, ``inv_2``, ``inv_4``, ``clkinv_1``, ``clkinv_2``,
+``clkinv_4``), switch gate (``nand3b_1``, ``_2``, ``_4``) and combining
+gate (``nand3_1``, ``_2``, ``_4``) at both corners, 216 sets, and its
+figure for the layout's own cells equals the stage list's. The best set,
+``inv_2``, ``inv_4``, ``nand3b_1`` and ``nand3_2``, gives +1.03 ps at ss and
+-6.90 ps at ff, and no set comes within the 0.1 ps that the limit leaves at
+both corners. A post-route choice of cells would therefore halve the miss
+at best and not close it, before the re-routing of the swapped cells' nets
+moves each stage pair by its few ps again. The check stays in
+``signoff/pending``.
