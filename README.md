@@ -104,6 +104,12 @@ its ECO patch.
   which the sign-off does not count at a release; the locked bench alone
   catches 28 of 30.
 - Hold at the fast corner in scan shift is +0.099 ns.
+- The layout flow's floorplan stage leaves nine crossing exceptions (maximum
+  delays and hold false paths) out of the constraints that its later stages
+  read, since they name register pins of the synthesized netlist that the
+  stage no longer finds; those stages time the paths without them. The
+  sign-off and the own checks use the modes' own constraints, which hold
+  them. Release 1.2.1 had the same.
 - The IR figure is sign-off's, with the grid fed over all 69 met5 pin shapes
   of each rail. The SRAMs' views are typical only, so SRAM-bound timing and
   power figures are estimates.
@@ -126,7 +132,7 @@ model's, runs sign-off's lock, design, bench and mutant checks, runs the
 random synchronizer delay check and the check that the layout scripts use
 only OpenROAD's commands, lays the block out through placement with its
 floorplan, scan-chain and pin checks, runs sign-off's early check and proves
-the placed netlist equal to the RTL. It took CITIME minutes on commit CICOMMIT.
+the placed netlist equal to the RTL. It took 24 minutes on commit 1d9caf0.
 
 `make signoff` builds the block from a clean checkout to GDS, runs its own
 checks and the sign-off (`signoff/gps_correlator.toml`), in about 115
