@@ -95,10 +95,12 @@ its ECO patch.
   cells and the switch gates comes within the 0.1 ps that the limit leaves,
   and the best leaves 6.9 ps (run rate_switch_timed, section Release 2.0).
   Without delays it passes.
-- **Sign-off's rtl check in the run of record**: it failed in signoff_07
-  from the tools' default time-outs and passes with `patience = 3` on the
-  same build; the configuration holds that setting from commit
-  cd7b482, and no whole `make signoff` has run with it yet.
+- **Sign-off's rtl check** (pending, reason 'tool:'): it failed in both
+  runs of signoff_07 at the default time-outs, and again in a whole run at
+  `patience = 3` (signoff_08 on the same layout: 29 passed, record 24 of 24
+  equal, rtl failed; CI ran beside it). Run alone at `patience = 3` it
+  passes 7 of 7. The own proof `make equivalence-final` (final netlist
+  against the RTL) gives EQUIVALENT and stands in.
 - The gated-clock activity bench, which catches the lane gate's test-enable
   mutant and the block number gate's power-only mutant, is an extra bench,
   which the sign-off does not count at a release; the locked bench alone
