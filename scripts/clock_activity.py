@@ -8,24 +8,13 @@ from collections import Counter, defaultdict
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
-# Units of the registers, named and ordered as in the power report by unit
-UNIT_PATTERNS = [(rf"u_correlator_core\.g_lane\[{lane}\]\.", f"lane {lane}") for lane in range(8)] + [
-    (r"u_correlator_core\.u_window_allocator\.", "window allocator"),
-    (r"u_correlator_core\.u_lane_crossbar\.", "lane crossbar"),
-    (r"u_correlator_core\.u_half_chip_sums\.", "half-chip sums"),
-    (r"u_correlator_core\.g_bank\[\d+\]\.", "bank accumulators"),
-    (r"u_correlator_core\.g_sum_bank\[\d+\]\.", "noncoherent banks"),
-    (r"u_correlator_core\.u_dump_unit\.", "dump unit"),
-    (r"u_correlator_core\.u_peak_unit\.", "peak unit"),
-    (r"u_correlator_core\.", "other core logic"),
-    (r"u_sample_front\.", "sample front"),
-    (r"u_block_handoff\.", "block handoff"),
-    (r"u_host_link\.", "host link"),
-    (r"u_command_decoder\.", "command decoder"),
-    (r"u_result_formatter\.", "result formatter"),
-    (r"u_clock_switch\.", "clock switch"),
-    (r"u_(fe|pll|core|host)_reset\.|u_(host_reset_core|rate_ack|sample_enable)_sync\.", "resets and synchronizers"),
-]
+from design_units import NAMED_UNITS
+
+# Units of the registers as in the power report by unit. The units of the
+# core's clock gates, scan cells and layout cells are left out, so that
+# those cells count under other core logic or other.
+LEFT_OUT = {"core clock gates", "scan and test", "clock tree", "fillers and taps"}
+UNIT_PATTERNS = [(pattern, unit) for pattern, unit in NAMED_UNITS if unit not in LEFT_OUT]
 UNITS = [(re.compile(pattern), unit) for pattern, unit in UNIT_PATTERNS]
 UNIT_ORDER = [unit for _, unit in UNIT_PATTERNS] + ["other"]
 LANE_UNIT = re.compile(r"lane \d+$")
