@@ -218,7 +218,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
 
 ``signoff.csv`` holds the main figures of release 2.0 (``gps_correlator``),
-written in ``signoff_07``, and those of the ECO layout of release 1.2.1
-(``gps_correlator_saturation``), written in ``signoff_05``; release 1.1's
-rows, compared equal in ``signoff_05``, are in its history. The sign-off
-command's record check compares later runs with it.
+written in ``signoff_07``. The rows of the retired ECO configuration of
+release 1.2.1 (``gps_correlator_saturation``, written in ``signoff_05``) were
+removed; release 1.2.1's commit keeps them, and release 1.1's rows are in the
+history too. The sign-off command's record check compares later runs with
+this file.

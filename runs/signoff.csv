@@ -21,25 +21,3 @@ gps_correlator,timed_endpoints,69952
 gps_correlator,updates_per_lane_high_rate,320
 gps_correlator,updates_per_lane_low_rate,128
 gps_correlator,wire_length_um,3.23294e+06
-gps_correlator_saturation,bench_bin_updates_per_block_high,2560
-gps_correlator_saturation,bench_bin_updates_per_block_low,1024
-gps_correlator_saturation,bench_idle_end_ns,48514
-gps_correlator_saturation,bench_idle_start_ns,9414
-gps_correlator_saturation,bench_lanes,8
-gps_correlator_saturation,bench_sustained_end_ns,115544
-gps_correlator_saturation,bench_sustained_start_ns,28964
-gps_correlator_saturation,cell_area_um2,629962
-gps_correlator_saturation,core_area_um2,5.65647e+06
-gps_correlator_saturation,die_area_um2,5.80035e+06
-gps_correlator_saturation,excepted_endpoints,2258
-gps_correlator_saturation,exceptions,38
-gps_correlator_saturation,hold_slack_ns,0.083074
-gps_correlator_saturation,max_delays_ns,12.219
-gps_correlator_saturation,period_ns,12.219
-gps_correlator_saturation,power_mw,109.252
-gps_correlator_saturation,setup_slack_ns,1.04697
-gps_correlator_saturation,synth_cells,45222
-gps_correlator_saturation,timed_endpoints,78845
-gps_correlator_saturation,updates_per_lane_high_rate,320
-gps_correlator_saturation,updates_per_lane_low_rate,128
-gps_correlator_saturation,wire_length_um,3.37873e+06
