@@ -19,13 +19,15 @@ CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 # and clock gates (placed by the RTL or the scan swap only), delay cells
 SYNTH_DONT_USE = *probe* *lpflow* *sdf* *sedf* *dlclkp* *dlygate* *dlymetal*
 
-# $(1): output folder, $(2): the floorplan as DEF, once there is one.
+# $(1): output folder, $(2): the floorplan as DEF, once there is one, $(3):
+# the register list of an earlier build, if any.
 # A constraint that synthesis cannot apply is only a warning, and a design
 # without a timed path is built for area: both stop the build.
 define run_synthesis
 	SYNTH_TOP=gps_correlator \
 	SYNTH_OUT_DIR=$(1) \
 	SYNTH_FLOORPLAN=$(2) \
+	SYNTH_LIKE=$(3) \
 	SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) \
@@ -36,6 +38,12 @@ define run_synthesis
 	SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(1)/synthesis.log 2>&1
 	! grep -E 'SDC-002\] [^ ]*\.sdc:|no path is timed' $(1)/synthesis.log
+endef
+
+# The register list for the next build, from build $(1), into file $(2):
+# arrays with only constant indexes keep the rows that the RTL declares
+define synthesis_register_list
+	python3 tools/register_like.py $(1)/synthesis.log $(1)/registers_declared.tsv $(2)
 endef
 
 # The stock flow, one step at a time, on the router

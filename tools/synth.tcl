@@ -27,10 +27,21 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # Register matching against the RTL at sign-off needs every register kept
 # under its own name and in its own polarity.
 set_design_rules -same_polarity
-set_register_policy keep
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set_register_policy -like $::env(SYNTH_LIKE) keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Bits of unpacked arrays are named as the sign-off's reading of the RTL
+# names them (-arrays bits: a memory's bits counted over the whole array,
+# table_bins[75]). Named by element (table_bins[9][3], the default), 2,756
+# array registers of the final netlist had no partner by name in the rtl
+# check, which then had to pair them by search, and that search ran out of
+# time in whole runs. Arrays with only constant indexes keep their rows
+# apart by the list of the first build (tools/register_like.py).
+read_rtl -top $top -arrays bits {*}$::env(SYNTH_RTL)
 
 # Constraints, with the sign-off helpers that the SDC sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
@@ -52,4 +63,5 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
+write_register_record -flat -declared $out_dir/registers_declared.tsv
 write_netlist -flat $out_dir/$top.v
