@@ -38,15 +38,16 @@ include tools/flow.mk
 hash = $(shell (echo '$(2)'; sha256sum $(sort $(1)) 2>&1) | sha256sum | cut -c1-16)
 
 VIEWS_HASH := $(call hash,$(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef),$(LIB_EDIT) $(FAST_LIB_EDIT) $(LEF_EDIT))
-SYNTH_HASH := $(call hash,$(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk flow/floorplan.py flow/cell_count.py,$(VIEWS_HASH))
-INIT_HASH := $(call hash,flow/config.mk flow/scan_swap.tcl,$(SYNTH_HASH))
+SYNTH_HASH := $(call hash,$(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk tools/register_like.py flow/floorplan.py flow/cell_count.py,$(VIEWS_HASH))
+EXCEPTION_CHECK = flow/write_exceptions.tcl scripts/check_exceptions.py
+INIT_HASH := $(call hash,flow/config.mk flow/scan_swap.tcl flow/bind_constraints.tcl $(EXCEPTION_CHECK),$(SYNTH_HASH))
 MACRO_HASH := $(call hash,,$(INIT_HASH))
 TAP_HASH := $(call hash,flow/tapcell.tcl,$(MACRO_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl flow/check_supplies.tcl,$(TAP_HASH))
 PINS_HASH := $(call hash,flow/scan_stitch.tcl flow/frozen_pins.tcl flow/frozen_pins_table.tcl,$(PDN_HASH))
 GLOBAL_HASH := $(call hash,,$(PINS_HASH))
 RESIZE_HASH := $(call hash,,$(GLOBAL_HASH))
-DETAIL_HASH := $(call hash,flow/tie_padding.tcl,$(RESIZE_HASH))
+DETAIL_HASH := $(call hash,flow/tie_padding.tcl flow/detail_place_hooks.tcl flow/write_place_constraints.tcl,$(RESIZE_HASH))
 REPAIR_HASH := $(call hash,flow/check_place.tcl,$(DETAIL_HASH))
 EXPORT_HASH := $(call hash,flow/export_place.tcl flow/report_timing.tcl $(MODE_SDCS) $(SDC_SOURCES),$(REPAIR_HASH))
 PICTURE_HASH := $(call hash,flow/picture.tcl,$(EXPORT_HASH))
@@ -58,6 +59,26 @@ ROUTE_REPORT_HASH := $(call hash,flow/report_stage.tcl $(MODE_SDCS) $(SDC_SOURCE
 ECO_HASH := $(call hash,flow/eco.tcl flow/tie_padding.tcl flow/global_route.tcl $(SDC_SOURCES),$(ROUTE_HASH))
 FINAL_HASH := $(call hash,flow/gds_pins.py flow/check_chains.tcl flow/extract_corner.tcl,$(ECO_HASH))
 FINAL_REPORT_HASH := $(call hash,flow/report_stage.tcl flow/picture.tcl $(MODE_SDCS) $(SDC_SOURCES),$(FINAL_HASH))
+
+# The timing exceptions of a stage's written constraints against the flow's
+# and each mode's constraints read afresh on the stage's database: none may
+# be lost or stale (scripts/check_exceptions.py). $(1) database, $(2) the
+# stage's constraints, $(3) 1 once the clock tree is built, $(4) the stage
+EXCEPTION_DIR = $(FLOW_DIR)/exceptions
+define check_exceptions
+	rm -rf $(EXCEPTION_DIR)/$(4) && mkdir -p $(EXCEPTION_DIR)/$(4)
+	pids=""; \
+	for pair in stage:$(2) flow:$(FLOW_SDC) $(foreach sdc,$(MODE_SDCS),$(basename $(notdir $(sdc))):$(sdc)); do \
+	  EXCEPTION_DB=$(1) EXCEPTION_SDC=$${pair#*:} EXCEPTION_TREE=$(3) \
+	  EXCEPTION_OUT=$(EXCEPTION_DIR)/$(4)/$${pair%%:*}.sdc TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" \
+	    $(call run_router,flow/write_exceptions.tcl,$(EXCEPTION_DIR)/$(4)/$${pair%%:*}.log) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(EXCEPTION_DIR)/$(4)/*.log; exit 1; fi
+	python3 scripts/check_exceptions.py --name $(4) --stage $(EXCEPTION_DIR)/$(4)/stage.sdc \
+	  --flow $(EXCEPTION_DIR)/$(4)/flow.sdc --report $(EXCEPTION_DIR)/$(4)/report.txt \
+	  $(foreach sdc,$(MODE_SDCS),--mode $(basename $(notdir $(sdc)))=$(EXCEPTION_DIR)/$(4)/$(basename $(notdir $(sdc))).sdc)
+endef
 
 .PHONY: all synth floorplan place picture check-floorplan check-chains cts route final check-clocks signoff clean
 all: final
@@ -85,7 +106,8 @@ $(STAMPS)/synth.$(SYNTH_HASH): $(STAMPS)/views.$(VIEWS_HASH)
 	  --record $(FLOW_DIR)/floorplan.json --def $(FLOW_DIR)/floorplan.def > $(FLOW_DIR)/floorplan.txt || \
 	  { cat $(FLOW_DIR)/floorplan.txt; exit 1; }
 	cat $(FLOW_DIR)/floorplan.txt
-	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_DIR)/floorplan.def)
+	$(call synthesis_register_list,$(SYNTH_DIR)/sizing,$(SYNTH_DIR)/registers_like.txt)
+	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_DIR)/floorplan.def,$(abspath $(SYNTH_DIR)/registers_like.txt))
 	python3 flow/cell_count.py $(SYNTH_DIR)/gps_correlator.v > $(SYNTH_DIR)/cells_by_module.txt
 	rm -f $(STAMPS)/synth.*
 	touch $@
@@ -97,6 +119,7 @@ $(STAMPS)/init.$(INIT_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
 	$(call flow_steps,yosys 1_synth)
 	$(check_constraint_matches)
 	$(call flow_steps,2_1_floorplan)
+	$(call check_exceptions,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/2_1_floorplan.sdc,0,2_1_floorplan)
 	rm -f $(STAMPS)/init.*
 	touch $@
 
@@ -112,6 +135,7 @@ $(STAMPS)/tap.$(TAP_HASH): $(STAMPS)/macro.$(MACRO_HASH)
 
 $(STAMPS)/pdn.$(PDN_HASH): $(STAMPS)/tap.$(TAP_HASH)
 	$(call flow_steps,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc)
+	$(call check_exceptions,$(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.sdc,0,2_floorplan)
 	rm -f $(STAMPS)/pdn.*
 	touch $@
 
@@ -134,7 +158,8 @@ $(STAMPS)/resize.$(RESIZE_HASH): $(STAMPS)/global.$(GLOBAL_HASH)
 	touch $@
 
 $(STAMPS)/detail.$(DETAIL_HASH): $(STAMPS)/resize.$(RESIZE_HASH)
-	$(call flow_steps,3_5_place_dp 3_place.sdc)
+	$(call flow_steps,3_5_place_dp)
+	$(call check_exceptions,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc,0,3_5_place_dp)
 	rm -f $(STAMPS)/detail.*
 	touch $@
 
@@ -142,6 +167,7 @@ $(STAMPS)/detail.$(DETAIL_HASH): $(STAMPS)/resize.$(RESIZE_HASH)
 $(STAMPS)/repair.$(REPAIR_HASH): $(STAMPS)/detail.$(DETAIL_HASH)
 	$(call flow_steps,3_6_place_repair_timing)
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call check_exceptions,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.sdc,0,3_place)
 	rm -f $(STAMPS)/repair.*
 	touch $@
 
@@ -223,6 +249,7 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
 	STAGE_DB=$(RESULTS)/4_cts.odb SHIFT_SDC=constraints/scan_shift.sdc HOLD_SLACK_MARGIN=0.1 \
 	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)" \
 	  $(call run_router,flow/shift_hold_repair.tcl,$(FLOW_LOGS)/4_2_shift_hold.log)
+	$(call check_exceptions,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.sdc,1,4_cts)
 	rm -f $(STAMPS)/cts.*
 	touch $@
 
@@ -237,6 +264,7 @@ $(STAMPS)/cts_report.$(CTS_REPORT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) $(STAMPS)/cts_report.$(CTS_REPORT_HASH)
 	$(call flow_steps,5_1_grt)
+	$(call check_exceptions,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc,1,5_1_grt)
 	rm -f $(STAMPS)/grt.*
 	touch $@
 
@@ -258,7 +286,9 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(FAST_SRAM_LIBS)" \
 	  $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -n 20 $(ECO_DIR)/eco.log; exit 1; }
 	tail -n 1 $(ECO_DIR)/eco.txt
+	$(call check_exceptions,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_2_route.sdc,1,5_2_route_eco)
 	$(call flow_steps,5_3_fillcell 5_route 5_route.sdc)
+	$(call check_exceptions,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.sdc,1,5_route)
 	rm -f $(STAMPS)/eco.*
 	touch $@
 
@@ -274,6 +304,7 @@ $(STAMPS)/route_report.$(ROUTE_REPORT_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) $(STAMPS)/route_report.$(ROUTE_REPORT_HASH)
 	$(call flow_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds)
+	$(call check_exceptions,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,1,6_final)
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gps_correlator.def
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/gps_correlator.v
@@ -377,3 +408,6 @@ include scripts/power_study.mk
 # Clock tree by gate and registers clocked while they hold, in the same
 # windows
 include scripts/clock_activity.mk
+
+# Repair cells on the crossing exceptions' paths
+include scripts/exception_study.mk

@@ -52,12 +52,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_FILES)/frozen_pins.tcl
 # Placement. The chains are stitched by location after the first global
 # placement, before the pins and the timing-driven placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_FILES)/scan_stitch.tcl
+# The stages after the stitch read the floorplan's constraints, which the
+# lockup latches postdate: each placement stage that times reads the flow's
+# constraints again first, and legal placement writes them for the rest.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_FILES)/bind_constraints.tcl
+export PRE_RESIZE_TCL = $(FLOW_FILES)/bind_constraints.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_FILES)/check_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_FILES)/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_FILES)/detail_place_hooks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_FILES)/write_place_constraints.tcl
 
 # Clock tree. Timing repair waits until the constraints are read again on
 # the built tree, so the hook needs the flow's SDC under a name of its own.

@@ -256,3 +256,5 @@ puts $report "ECO: $added cells added, $removed removed, $resized resized, $move
 close $report
 puts "ECO: $added cells added, $removed removed, $resized resized, $moved moved"
 write_db $::env(ECO_OUT)
+# The constraints as the ECO timed them, for the exception check
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc

@@ -158,9 +158,11 @@ foreach flop $ordered {
 }
 set ordered $regrouped
 
-# True where a flop is a synchronizer stage that another stage follows
+# True where a flop is a synchronizer stage that another stage follows. The
+# flow sources this script inside a procedure, so the table of stages is
+# the caller's, not a global one.
 proc stage_has_successor {flop} {
-  upvar #0 stage_flops stage_flops
+  upvar 1 stage_flops stage_flops
   set stage [sync_stage [[lindex $flop 0] getName]]
   if {$stage eq ""} {
     return 0

@@ -72,3 +72,7 @@ puts "Scan swap: $swapped flops swapped, [llength $no_twin] without a scan twin"
 foreach entry $no_twin {
   puts "  no scan twin: $entry"
 }
+
+# The constraints were read on the flops before the swap: bind them to the
+# scan flops that now carry the names
+source [file join [file dirname [info script]] bind_constraints.tcl]
