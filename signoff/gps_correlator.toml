@@ -1,13 +1,12 @@
 include = ["signoff/gps_correlator.limits.toml", "signoff/gps_correlator_design.toml", "signoff/gps_correlator_goals.toml"]
 design = "design.json"
 
-# Time-outs of the sign-off's tools, three times their defaults. On the
-# layout of release 2.0 the rtl check's comparison with the RTL as written
-# ran out of time in both runs of signoff_07, fell back to an optimised
-# reading of the RTL whose array registers have other names, and failed on
-# them; with three times the time it compares the RTL as written and passes
-# (7 of 7, 2,212 s, same build).
-patience = 3
+# Time-outs of the sign-off's tools, twice their defaults. The rtl check's
+# reading of the RTL took 5.2 to 5.7 minutes beside other work and 7.3 to 8
+# minutes in whole runs at eight and six jobs, against 15 minutes at the
+# default; twice that leaves 3.7 times the slowest reading. Its longest
+# solver run took 99 s against 180 s at the default (run rtl_check_01).
+patience = 2
 
 # The flow's build folder, which make signoff passes as -D build=...
 [vars]
