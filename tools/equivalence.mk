@@ -15,9 +15,10 @@ EQUIVALENCE_LIBERTY = $(subst .lib ,.lib$(equivalence_comma) ,$(addprefix in/,$(
 equivalence: $(EQUIVALENCE_NEEDS)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 
-# Reference from the RTL, without the scan outputs that the netlist copy lacks
+# Reference from the RTL, without the scan outputs that the netlist copy
+# lacks, its array bits named as synthesis names them
 	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
-	  --remove-port scan_out --threads $(THREADS) \
+	  --remove-port scan_out --names slang --threads $(THREADS) \
 	  --findings $(EQUIVALENCE_DIR)/in/reference.findings \
 	  -o $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 
@@ -52,7 +53,7 @@ equivalence-rtl: $(STAMPS)/views.$(VIEWS_HASH)
 	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/in $(RTL_EQUIVALENCE_DIR)/base
 	git archive $(RTL_BASE) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/base
 	git rev-parse $(RTL_BASE) > $(RTL_EQUIVALENCE_DIR)/base.commit
-	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) \
+	$(SYNTHESIS) ref --top gps_correlator $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --names slang --threads $(THREADS) \
 	  --findings $(RTL_EQUIVALENCE_DIR)/in/base.findings -o $(RTL_EQUIVALENCE_DIR)/in/base.v \
 	  $(addprefix $(RTL_EQUIVALENCE_DIR)/base/,$(RTL_FILES)) > $(RTL_EQUIVALENCE_DIR)/base.log 2>&1
 	mkdir -p $(RTL_EQUIVALENCE_DIR)/synth
