@@ -16,12 +16,14 @@ script of the PLL path, run records, documents and the generated tables.
 
 The sign-off command gave **SIGNOFF FAIL gps_correlator: 28 passed; failed:
 rtl** in both runs of signoff_07, with every goal of release 2.0 met. The
-rtl check ran out of time on the RTL as written and failed on an optimised
-reading whose array registers have other names. With the tools' time-outs
-at three times their defaults it passes on the same build (7 of 7), and the
-configuration holds ``patience = 3`` from commit cd7b482. The
-project's own proof of the final netlist against the RTL passes. The block
-is still not signed off, because of the timed rate-switch pulse width.
+rtl check left 2,756 array registers of the final netlist without a partner
+in the RTL and failed on the next states that depend on them. Run alone
+with the tools' time-outs at three times their defaults it passed on the
+same build (7 of 7), but a whole run at that setting (run signoff_08)
+failed the same way, so the setting did not fix the check. Release 2.0.1
+found and fixed the cause. The project's own proof of the final netlist
+against the RTL passes. The block is still not signed off, because of the
+timed rate-switch pulse width.
 
 Changes since 1.2.1:
 
@@ -168,9 +170,9 @@ Still open:
   and no in-place choice of the chain's end cells and the switch gates
   among 216 comes within the 0.1 ps that the limit leaves at both corners;
   the best leaves 6.9 ps (run rate_switch_timed, section Release 2.0).
-- The sign-off's rtl check in the run of record failed from the default
-  time-outs; with ``patience = 3`` it passes on the same build, and no whole
-  ``make signoff`` has run with that setting yet.
+- The sign-off's rtl check failed in the run of record, and again in a
+  whole run with ``patience = 3`` (run signoff_08); only the check run alone
+  passed at that setting. Release 2.0.1 fixes its cause.
 - The gated-clock activity bench is an extra bench, which the sign-off does
   not count at a release; the locked bench alone catches 28 of 30 mutants.
 - The other open items of release 1.1 stand. Release 1.2.1's open item on

@@ -26,12 +26,9 @@ The rtl check
 -------------
 
 Both runs failed the rtl check, which compares the final netlist with the
-RTL register by register. It first read the RTL as written, and after
-about 31 minutes compared an optimised reading of it instead, in which
-2,756 registers of unpacked arrays (``held_number``, ``slot_code``,
-``table_bins`` and others) have other names than in the netlist. With no
-partner for them, 1,360 of 6,490 registers' next states counted as
-different:
+RTL register by register. 2,756 registers of unpacked arrays
+(``held_number``, ``slot_code``, ``table_bins`` and others) had no partner
+by name, and 1,360 of 6,490 registers' next states counted as different:
 
 .. code-block:: text
 
@@ -39,14 +36,12 @@ different:
            fail registers: 1360 of 6490 registers' next states differ from the RTL: u_block_handoff.block_available_number[0], ...
            note: 2756 registers of the RTL have no partner: u_correlator_core.g_lane[0].u_lane.slot_code[28], ...
 
-The second run, with nothing else on the machine, failed the same way
-(2,764 s), so load was not the cause. The synthesized netlist is byte for
-byte that of run signoff_06, where the same check passed on the RTL as
-written (326 points on random runs), and the sign-off's equiv check proves
-this layout's final netlist equal to it. The same checkout then ran the
-rtl check alone on the same build with the tools' time-outs at three times
-their defaults (``patience = 3`` in a configuration that included the
-release's, ``signoff run --only rtl -j 4``):
+The second run failed the same way (2,764 s). The synthesized netlist is
+byte for byte that of run signoff_06, where the same check passed, and the
+sign-off's equiv check proves this layout's final netlist equal to it. The
+same checkout then ran the rtl check alone on the same build with the
+tools' time-outs at three times their defaults (``patience = 3`` in a
+configuration that included the release's, ``signoff run --only rtl -j 4``):
 
 .. code-block:: text
 
@@ -55,14 +50,20 @@ release's, ``signoff run --only rtl -j 4``):
            pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
            note: not a full proof: 260 of 28345 compare points rest on 20000 random cycles
 
-The comparison with the RTL as written needs more than the default time on
-this layout, and the fallback reading cannot be paired with the netlist.
-``patience = 3`` is in ``signoff/gps_correlator.toml`` from commit
-cd7b482; no whole ``make signoff`` has run with it yet. The project's
-own proof of the final netlist against the RTL (``make
-equivalence-final``, an own check from commit cd7b482) gives
-``Verdict: EQUIVALENT (exit 0)`` on this layout, with no point left to
-random runs.
+There the check paired the 2,756 registers by its own search, which it had
+failed to do in the whole runs. The project's own proof of the final
+netlist against the RTL (``make equivalence-final``, an own check from
+commit cd7b482) gives ``Verdict: EQUIVALENT (exit 0)`` on this layout, with
+no point left to random runs.
+
+Correction. This record said first that the second run, "with nothing else
+on the machine", showed that load was not the cause, and that
+``patience = 3`` fixes the check. Neither holds. Both runs ran the
+sign-off's own checks eight at a time beside the rtl check, and a whole run
+at ``patience = 3`` failed the same way (run signoff_08). The cause lies in
+the names of the array registers, which synthesis gave in another form than
+the sign-off's reading of the RTL, so that the check had to pair them by a
+search whose solver runs have a time limit (run rtl_check_01).
 
 Figures
 -------
