@@ -55,7 +55,9 @@ reason = "asynchronous rate request from the chip's power control, taken on fall
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.pll_enable", "u_clock_switch.fe_enable"]
+# Synthesis names the PLL side's enable register (pll_enable in the RTL)
+# after the output port that it drives straight, rate_ack.
+from = ["u_clock_switch.rate_ack", "u_clock_switch.fe_enable"]
 reason = "each side's gate enable is synchronized into the other side, so that a gate opens only after the other has closed; pll_enable also reaches the core as rate_ack"
 
 [[crossing]]
