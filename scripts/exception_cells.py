@@ -44,32 +44,6 @@ def write_points(arguments):
     return 0
 
 
-def tcl_list(text):
-    """Words of a Tcl list of the shapes that the cell report writes."""
-    words, depth, current = [], 0, ""
-    for char in text:
-        if char == "{":
-            if depth > 0:
-                current += char
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth > 0:
-                current += char
-            elif depth == 0:
-                words.append(current)
-                current = ""
-        elif char.isspace() and depth == 0:
-            if current:
-                words.append(current)
-            current = ""
-        else:
-            current += char
-    if current:
-        words.append(current)
-    return words
-
-
 def kind_of(name):
     for prefix in LAYOUT_PREFIXES:
         if name.startswith(prefix):
@@ -81,10 +55,10 @@ def read_cells(path):
     points, cells = defaultdict(int), defaultdict(dict)
     with open(path) as stream:
         for line in stream:
-            group, _, _, _, found = tcl_list(line.strip())
+            group, _, _, _, found = line.rstrip("\n").split("\t")
             points[group] += 1
-            for cell in tcl_list(found):
-                name, master, area = tcl_list(cell)
+            for cell in filter(None, found.split(";")):
+                name, master, area = cell.split(" ")
                 cells[group][name] = (master, float(area))
     return points, cells
 

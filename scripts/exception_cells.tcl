@@ -14,7 +14,7 @@ proc repeater_cell {inst} {
 proc cell_line {inst} {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  return [list [$inst getName] [$master getName] [format %.3f $area]]
+  return "[$inst getName] [$master getName] [format %.3f $area]"
 }
 
 set report [open $::env(EXCEPTION_CELLS) w]
@@ -59,7 +59,7 @@ while {[gets $points line] >= 0} {
       }
     }
   }
-  puts $report [list $group $side $kind $name $cells]
+  puts $report [join [list $group $side $kind $name [join $cells ";"]] "\t"]
 }
 close $points
 close $report
