@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 lays out release 2.0's RTL (frozen at commit e9e74e4) again on
+the same outline, pins and macros, with faults of synthesis and the layout
+flow fixed. The release is commit b16350b. ``make signoff`` from a clean
+checkout of it built and judged the layout (run signoff_09), and the
+sign-off command gave **SIGNOFF PASS gps_correlator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record**. The block is still not signed off,
+because the timed rate-switch pulse width, an own check, misses its limit.
+
+Changes since 2.0:
+
+- **Register names of arrays** (run rtl_check_01). Synthesis names the bits
+  of unpacked arrays as the sign-off's reading of the RTL does (a memory's
+  bits counted over the whole array), and its second build keeps the rows
+  of the four arrays with only constant indexes apart, from a register list
+  of its first build. In release 2.0 the rtl check found 2,756 array
+  registers without a partner by name, had to pair them by a search whose
+  solver runs have a time limit, and failed in every whole run. It now
+  passes at the default time-outs (1,027 s on the release layout beside the
+  own checks), and in the run of record at ``patience = 2``, which the
+  configuration now sets from the measured times. The equivalence
+  references of the own proofs name array bits the same way. The PLL
+  side's gate enable register is named after the port that it drives
+  (``u_clock_switch.rate_ack``), and the crossing entry says so.
+- **Crossing exceptions in every layout stage** (run constraints_01). The
+  flow's constraints are read again after the scan swap and before the
+  placement stages, and legal placement writes them, so every stage holds
+  the 16 exception commands of the flow's constraints; before, the
+  floorplan stage kept 5 of 14 and placement lacked the lockup latches'
+  two. After each stage a check compares its constraints' exceptions, point
+  by point, with the flow's and the modes' constraints read afresh on its
+  database, and fails the stage on a lost or stale one; CI runs it at the
+  floorplan and placement stages, make signoff at all nine.
+- **Scan stitch**: the guard that keeps a chain from ending on a
+  synchronizer's first stage now acts inside the flow's hook procedure; it
+  never did, and the new netlist's chain 1 ended on one.
+- Smaller: the power and clock reports share their unit names
+  (``scripts/design_units.py``), the record file lost the rows of the
+  retired ECO configuration, and run records were added for signoff_08,
+  rtl_check_01, constraints_01 and signoff_09.
+
+Release 2.0.1 against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0 (signoff_07)
+     - Release 2.0.1 (signoff_09)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - FAIL, rtl
+     - SIGNOFF PASS, 28 passed
+   * - Power on sign-off's workload
+     - at most 103.8 mW
+     - 100.44 mW
+     - 99.08 mW
+   * - Registers, clock, logic in that figure
+     -
+     - 12.40, 9.53, 7.10 mW
+     - 12.30, 8.56, 6.81 mW
+   * - Standard cells, sustained and idle, tt (own check)
+     - at most 44.0 and 4.80 mW
+     - 37.70, 4.50 mW
+     - 35.80, 4.24 mW
+   * - Standard-cell area
+     - at most 629,962 um2
+     - 583,672 um2
+     - 574,915 um2
+   * - Setup, ``high_rate`` at ss
+     - at least +0.5 ns
+     - +0.870 ns
+     - +0.748 ns
+   * - Setup, ``low_rate`` and ``scan_shift`` at ss
+     - 0
+     - +4.137, +6.199 ns
+     - +4.051, +6.713 ns
+   * - Worst hold, every mode
+     - 0
+     - +0.099 ns (scan shift, ff)
+     - +0.080 ns (scan shift, ff)
+   * - ``core_clk`` insertion, ``high_rate`` and ``low_rate``
+     - 3.5 ns
+     - 3.339, 3.273 ns
+     - 3.166, 3.122 ns
+   * - Narrowest ``core_clk`` pulse with delays, ss and ff
+     - 6.1095 ns
+     - 6.0946, 6.1044 ns (open)
+     - 6.0016, 6.1079 ns (open)
+   * - Cells synthesized, placed
+     -
+     - 44,074, 50,968
+     - 43,869, 50,272
+   * - Coverage, lines and branches
+     - 90%
+     - 99.6%, 98.5%
+     - 99.6%, 98.5%
+   * - Mutants, all and control
+     - 85%, 70%
+     - 30 of 30, 20 of 20
+     - 30 of 30 and 20 of 20 (28 of 30 by the locked bench alone)
+   * - Hand-off views read back
+     - all
+     - 115 of 115
+     - 115 of 115
+
+The own checks passed as in release 2.0 but the timed pulse: the rate
+switch without delays (600 switches), four-state reset, random synchronizer
+delay (300 runs), scan flush through all 16 chains, idle power (11.8% of
+sustained) with its targets, the pin table (26 of 26 rows equal to release
+1.2.1), the clock trees and chains, and the proof of the final netlist
+against the RTL (EQUIVALENT).
+
+Open:
+
+- Rate-switch pulse width with delays: 6.0016 ns (ss) and 6.1079 ns (ff)
+  against 6.1095 ns. The ss figure moved by 93 ps with the new layout of the
+  PLL chain; the study of release 2.0 (run rate_switch_timed) found no
+  in-place cell choice that closes it.
+- The other open items of release 2.0 stand but the rtl check and the lost
+  exceptions, which this release closes.
+
+
 Release 2.0
 -----------
 

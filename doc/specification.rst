@@ -920,7 +920,9 @@ gates at the root and three with the slot gates below the lane gates, and
 insertion is 3.131 ns in high rate and 3.061 ns in low rate, with a core
 skew of 0.32 ns (run power_02). With the pins held at release 1.2.1's
 places, the layout of release 2.0 has 3.339 ns in high rate and 3.273 ns in
-low rate, with a core skew of 0.33 ns (runs pins_01 and signoff_07). The fe group gates are a
+low rate, with a core skew of 0.33 ns (runs pins_01 and signoff_07), and
+that of release 2.0.1 3.166 and 3.122 ns, with 0.24 ns (run signoff_09).
+The fe group gates are a
 second level below the buffer gate, which adds about 0.3 ns on the fe tree;
 ``fe_clk`` has no insertion limit, and skew within its domain stays under
 0.6 ns because the tree builder balances the branch against the pin

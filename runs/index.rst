@@ -182,7 +182,7 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - not measured
    * - `signoff_07 <signoff_07.rst>`_
      - 15d4974 (release 2.0; RTL e9e74e4)
-     - make signoff from a clean checkout, twice: 28 passed, rtl failed from the default time-outs (passes with patience 3 on the same build), goals 7 of 7; timed pulse open
+     - make signoff from a clean checkout, twice: 28 passed, rtl failed (2,756 array registers unpaired), goals 7 of 7; timed pulse open
      - +0.870 (low_rate +4.137, scan_shift +6.199)
      - 0
      - +0.099
@@ -198,6 +198,42 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
      - n/a
+   * - `signoff_08 <signoff_08.rst>`_
+     - cd7b482 (layout of signoff_07)
+     - whole sign-off at patience 3: 29 passed, rtl failed the same way
+     - +0.870
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 583,672
+   * - `rtl_check_01 <rtl_check_01.rst>`_
+     - 354d836 to c5ee2d4
+     - the rtl check's reading and search measured; array register names fixed in synthesis; rtl check 7 of 7 at the default time-outs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `constraints_01 <constraints_01.rst>`_
+     - 354d836 to b38395f
+     - crossing exceptions bound after the scan swap, checked at every stage; layout with only that change
+     - +0.575
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 575,387
+   * - `signoff_09 <signoff_09.rst>`_
+     - b16350b (release 2.0.1; RTL e9e74e4)
+     - make signoff from a clean checkout: SIGNOFF PASS, 28 passed, goals 7 of 7; timed pulse open (own check)
+     - +0.748 (low_rate +4.051, scan_shift +6.713)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 574,915
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
@@ -217,8 +253,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of release 2.0 (``gps_correlator``),
-written in ``signoff_07``. The rows of the retired ECO configuration of
+``signoff.csv`` holds the main figures of release 2.0.1 (``gps_correlator``),
+written in ``signoff_09``. The rows of the retired ECO configuration of
 release 1.2.1 (``gps_correlator_saturation``, written in ``signoff_05``) were
 removed; release 1.2.1's commit keeps them, and release 1.1's rows are in the
 history too. The sign-off command's record check compares later runs with

@@ -113,8 +113,11 @@ Job count
 ---------
 
 The reading's peak of 7.6 GB leaves room for the other checks at eight jobs
-on this machine, so make signoff keeps ``SIGNOFF_JOBS = 8``. The release
-run's memory, sampled every 30 s, is in signoff_09.
+on this machine, so make signoff keeps ``SIGNOFF_JOBS = 8``. In the release
+run (signoff_09) the machine's used memory, sampled every 30 s, peaked at
+23.2 GB of 47 GB and the load average at 12.0 on 15 cores; the reading
+took 6.9 minutes against its limit of 30, and the whole check passed in
+2,185 s.
 
 Not done
 --------

@@ -42,4 +42,5 @@ and the 1,360 next states that depend on them count as different.
 The pending row ``rtl`` was given a reason that starts with 'tool:'. The
 study in `rtl_check_01 <rtl_check_01.rst>`_ found the cause in the
 project's synthesis instead: the names of the 2,756 array registers. The
-row was removed with that fix.
+row was removed with that fix, and the release run signoff_09 passed the
+check.
