@@ -22,7 +22,8 @@ signoff_09).
 <img src="runs/layout.png" width="480" alt="Routed layout of release 2.0.1: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
 The figures come from run signoff_09, `make signoff` from a clean checkout
-of commit b16350b; the release 2.0 column is run signoff_07 and power_03.
+of commit b16350b; the release 2.0 column is run signoff_07, from a clean
+checkout of commit 15d4974, with the power targets of its own checks.
 The sign-off command gave **SIGNOFF PASS gps_correlator: 28 passed; not
 applicable: lock, frozen, rebuilt, levels, faults, record**, with every goal
 met. The block is still **not signed off**, because the rate-switch pulse
