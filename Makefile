@@ -45,7 +45,7 @@ MACRO_HASH := $(call hash,,$(INIT_HASH))
 TAP_HASH := $(call hash,flow/tapcell.tcl,$(MACRO_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl flow/check_supplies.tcl,$(TAP_HASH))
 PINS_HASH := $(call hash,flow/scan_stitch.tcl flow/frozen_pins.tcl flow/frozen_pins_table.tcl,$(PDN_HASH))
-GLOBAL_HASH := $(call hash,,$(PINS_HASH))
+GLOBAL_HASH := $(call hash,flow/spare_cells.tcl scripts/spare_plan.py,$(PINS_HASH))
 RESIZE_HASH := $(call hash,,$(GLOBAL_HASH))
 DETAIL_HASH := $(call hash,flow/tie_padding.tcl flow/detail_place_hooks.tcl flow/write_place_constraints.tcl,$(RESIZE_HASH))
 REPAIR_HASH := $(call hash,flow/check_place.tcl,$(DETAIL_HASH))
@@ -388,7 +388,7 @@ early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the checks of every landing
-ci: model-test cases-check function portable sync-delay place check-floorplan check-chains check-pins early equivalence
+ci: model-test cases-check function portable sync-delay place check-floorplan check-chains check-spares spare-faults check-pins early equivalence
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -411,3 +411,6 @@ include scripts/clock_activity.mk
 
 # Repair cells on the crossing exceptions' paths
 include scripts/exception_study.mk
+
+# Spare cells and the base record
+include scripts/spare_checks.mk

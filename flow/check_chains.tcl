@@ -80,11 +80,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# Spare flops (spare_*) stay off the chains until a fix uses them, and then
+# count among the stitched flops; the spare check holds them to that
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
+}
+set spares_stitched [llength [lsearch -all -glob $stitched spare_*]]
+incr scan_flops $spares_stitched
+puts "spare flops: [expr {$spare_flops - $spares_stitched}] off the chains, $spares_stitched on them"
+if {[info exists ::env(CHAIN_MEMBERS)]} {
+  set out [open $::env(CHAIN_MEMBERS) w]
+  puts $out [join $stitched "\n"]
+  close $out
 }
 set unique [llength [lsort -unique $stitched]]
 if {$unique != $scan_flops || [llength $stitched] != $unique} {

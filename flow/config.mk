@@ -56,6 +56,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_FILES)/scan_stitch.tcl
 # lockup latches postdate: each placement stage that times reads the flow's
 # constraints again first, and legal placement writes them for the rest.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_FILES)/bind_constraints.tcl
+# Spare cell groups for metal-only fixes, on the global placement, before
+# electrical repair and legal placement; the stage's database keeps them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_FILES)/spare_cells.tcl
+export SPARE_SCRIPT = $(PROJECT_ROOT)/scripts/spare_plan.py
+export SPARE_NETLIST = $(BUILD_DIR)/synth/gps_correlator.v
+export SPARE_WORK = $(FLOW_BUILD)/spares
 export PRE_RESIZE_TCL = $(FLOW_FILES)/bind_constraints.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

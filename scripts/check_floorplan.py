@@ -245,11 +245,16 @@ def main():
     report.check("signal wiring", not wired, f"signal wires on {wired}" if wired else "none above met4")
 
     # Scan flops
-    flops = [(name, master) for name, master, *_ in components if master and FLOP.match(master)]
+    # Spare flops, which synthesis did not make, are counted apart
+    flops = [(name, master) for name, master, *_ in components
+             if master and FLOP.match(master) and not name.startswith("spare_")]
+    spare_flops = sum(1 for name, master, *_ in components
+                      if master and FLOP.match(master) and name.startswith("spare_"))
     plain = [(name, master) for name, master in flops if not FLOP.match(master).group(1).startswith("s")]
     scan = len(flops) - len(plain)
     report.check("scan flops", not plain and scan > 0 and scan == netlist_flops,
-                 f"{scan} scan flops of {netlist_flops} synthesized flops, {len(plain)} without scan {plain[:3]}")
+                 f"{scan} scan flops of {netlist_flops} synthesized flops, {len(plain)} without scan {plain[:3]}; "
+                 f"{spare_flops} spare flops apart")
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

@@ -131,6 +131,8 @@ handoff-tables:
 	$(call handoff_table,chains,scan_chains.rst,$(HANDOFF_REPORTS)/scan_chains.txt $(FINAL_DIR)/chains.txt)
 	$(call handoff_table,power,power.rst,$(POWER_TABLE_REPORTS),--core-clock pll_clk --sram-mw $(POWER_SRAM_MW))
 	$(call handoff_table,views,views.rst,$(CHECK_SUMMARY))
+	$(call tables_inputs,$(SPARE_CHECK_DIR)/spare_groups.tsv $(SPARE_CHECK_DIR)/spares.txt,$(FINAL_REPORT_STAMP))
+	$(call handoff_table,spares,spares.rst,$(SPARE_CHECK_DIR)/spare_groups.tsv $(FLOW_DIR)/spares/groups.tsv $(SPARE_CHECK_DIR)/spares.txt)
 	mv $(HANDOFF_TABLES).new $(HANDOFF_TABLES)
 
 # The same tables into the documents, to be committed with them

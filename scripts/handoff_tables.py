@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import check_clocks
 import pin_table
 import power_ratio
+import spare_plan
 
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 
@@ -205,9 +206,45 @@ def views(args):
                        header, table)]
 
 
+# Spare groups of the final layout: the mix, and every group's place, from
+# the spare check's group table and the spare stage's plan
+def spares(args):
+    groups_table, plan, report = args.inputs
+    text = report.read_text()
+    if not re.search(r"^SPARES PASS", text, re.M):
+        raise ValueError(f"{report}: the spare check did not pass")
+    kinds = {}
+    for line in plan.read_text().splitlines():
+        group, _, _, falling, kind = line.split("\t")
+        kinds[group] = (kind, falling == "1")
+    rows = [line.split("\t") for line in groups_table.read_text().splitlines()[1:]]
+    if not rows:
+        raise ValueError(f"{groups_table}: no groups")
+    count = len(rows)
+    falling = sum(1 for g in rows if kinds[g[0]][1])
+    mix_rows = []
+    totals = {}
+    for token, cell, per_group in spare_plan.MIX:
+        total = per_group * count - (falling if token == "dff" else 0)
+        totals[cell] = total
+        mix_rows.append([f"``{cell}``", f"``spare_<group>_{token}<n>``", str(per_group), f"{total:,}"])
+    mix_rows.append(["``sdfrtn_1``", "``spare_<group>_dffn0``", "1 in place of a ``sdfrtp_1``, group ``clksw``",
+                     f"{falling:,}"])
+    mix_rows.append(["``conb_1``", "``spare_<group>_tie0``", "1", f"{count:,}"])
+    mix = list_table(f"Spare cells by type, run {args.run}", ["Cell", "Name", "In a group", "In the layout"], mix_rows)
+    place_rows = []
+    for group, x, y, spread, tie, cells, complete in sorted(rows, key=lambda r: (kinds[r[0]][0] == "lattice", r[0])):
+        kind, flop = kinds[group]
+        serves = {"lattice": "reach", "fill-in": "reach (fill-in)"}.get(kind, f"``{kind}``")
+        place_rows.append([group, serves, x, y, spread, tie, cells])
+    places = list_table(f"Spare groups, run {args.run}", ["Group", "Serves", "x (um)", "y (um)",
+                                                          "Spread (um)", "Tie (um)", "Cells"], place_rows)
+    return [mix, places]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table", choices=["pins", "supplies", "latency", "insertion", "chains", "power", "views"])
+    parser.add_argument("table", choices=["pins", "supplies", "latency", "insertion", "chains", "power", "views", "spares"])
     parser.add_argument("inputs", nargs="*", type=Path)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--note", required=True, help="text of the comment line that opens the file")

@@ -19,7 +19,8 @@ POWER_SPEF ?= $(FINAL_DIR)/gps_correlator.spef
 POWER_LIB ?= $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power own-checks
-own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power equivalence-final
+own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power equivalence-final \
+  spare-check base-record base-record-fault
 
 # Rate switches under traffic, on the RTL or on RATE_NETLIST without delays.
 # RATE_SWITCH_OUTPUT names the output pin of the switch's combining gate,

@@ -147,7 +147,10 @@ def main():
         print(f"SCAN FAIL: no netlist {args.netlist}")
         return 1
     cells, find = parse_netlist(args.netlist)
-    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.search(master)}
+    # Spare flops (Specification, section Spare cells) stay off the chains
+    # until a fix uses them, and then count as chained flops
+    scan_flops = {name for name, (master, _) in cells.items()
+                  if SCAN_FLOP.search(master) and not name.startswith("spare_")}
     plain_flops = {name for name, (master, _) in cells.items()
                    if ANY_FLOP.search(master) and name not in scan_flops}
 
@@ -165,6 +168,9 @@ def main():
         for name, _ in flops or []:
             members[name] += 1
     unchained = sorted(scan_flops - set(members))
+    spares = sum(1 for name, (master, _) in cells.items() if SCAN_FLOP.search(master) and name.startswith("spare_"))
+    spares_chained = sum(1 for name in members if name.startswith("spare_"))
+    print(f"spare flops: {spares - spares_chained} off the chains, {spares_chained} on them")
     repeated = sorted(name for name, count in members.items() if count > 1)
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
