@@ -762,3 +762,89 @@ the plan carries the fixes.
      - minor
      - Restated.
      - None needed
+
+Review of the spare-cell plan (release 2.1)
+-------------------------------------------
+
+The spare-cell plan of release 2.1 (*Specification*, section Spare cells)
+was reviewed before the flow was written, with cases of a later metal-only
+fix on a rebuilt base, the load of a spare at its reach, the count and
+places of the groups, the reset synchronizers and the clock switch, and the
+check that the fix itself must pass. It showed the faults of rows S1 to S5,
+and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Nothing holds the rebuilt base to the released layout. No routed
+       database or GDS is committed, and global placement and routing
+       repeat only at a fixed thread count and tool version, so a rebuild on
+       other settings puts the spares and diodes elsewhere; a fix checked
+       against that rebuild passes, and its masks fit a base that was never
+       made.
+     - serious
+     - The release commits a base record, written by
+       ``scripts/base_record.py`` from the final database: every instance's
+       name, master, origin and orientation by class, with counts and
+       digests, and the spare table. A rebuild that differs fails, naming
+       the class, and so does any fix on it. The thread count and tool
+       versions are written with the tools.
+     - ``make base-record`` in ``make signoff``; ``make base-record-fault``
+       (one moved cell fails it, in the functional class alone); two clean
+       rebuilds of the release compared (run base_01).
+   * - S2
+     - At 200 um the group's ``_1`` gates break their Liberty limits: an
+       ``xnor2_1`` driving 200 um of met3 and one pin sees 45 fF against
+       40.3 fF, with a 1.6 ns slew, and one hop costs about 1.1 ns against
+       +0.748 ns of high-rate slack. A fix cannot resize.
+     - serious
+     - Reach 150 um; ``nor2``, ``a21oi``, ``o21ai`` and ``xnor2`` at their
+       ``_2`` sizes, ``buf_4`` kept; a group is 156.4 um2.
+     - The spare check on the final database (mix and reach); one hop of
+       each gate at 150 um timed at the slow corner on the layout's own met3
+       figures (``make spare-hop``, run spares_01).
+   * - S3
+     - The count was set per unit and the reach per own unit, so the bank
+       accumulators' cells along both macro rows had no group within reach;
+       the group area was understated, and the reach was measured at global
+       placement, before legalization, repair and the tree move cells.
+     - moderate
+     - Reach to any complete, unused group from every synthesized
+       functional cell, checked on the final database. On the layout the
+       plan's 130 um over the placed cells did not hold: repair moved cells
+       by up to 290 um, and legalization split groups dropped into full
+       strips. The groups now cover every free place within 150 um of a
+       placed cell or 60 um of a macro pin at 120 um, and are held on free
+       sites from the start.
+     - The spare check on the final database; run spares_01, with the reach
+       map and the group count.
+   * - S4
+     - One central group cannot serve the reset synchronizers, which sit
+       with the host link at the east edge and the sample front at the west;
+       the switch samples its selects on falling edges, and both spare flops
+       were rising-edge, so a fix there would need an inverter in a clock
+       path.
+     - moderate
+     - A group beside each domain's reset synchronizers and one beside the
+       clock switch, where one flop is an ``sdfrtn_1``.
+     - The spare check: the switch group's mix, and the reach of every
+       synchronizer and switch cell.
+   * - S5
+     - The spare check would fail the very fix that it serves (a used spare
+       is no longer tied or unloaded, and its group no longer complete), and
+       a used flop left out of the chains breaks full scan while the chain
+       flush still passes.
+     - moderate
+     - The check takes the fix's list of used spares, holds unused ones to
+       every rule, counts only complete, unused groups for the reach, and
+       requires every used flop on a chain.
+     - ``make spare-faults`` in CI: a trial fix that takes the peak unit's
+       group, its flop stitched into a chain, passes with its list; the same
+       fix with the flop off the chain fails.

@@ -1060,6 +1060,96 @@ sources and the new logic copied into the routed database (*Release notes*,
 releases 1.2 and 1.2.1). From release 2.0 on they are part of the RTL, and
 the layout is built from it like the rest of the design.
 
+Spare cells
+-----------
+
+From release 2.1 the layout carries groups of spare cells, so that a fault
+found later can be fixed in metal alone: a fix rewires met1 to met4 and
+their vias and leaves every base layer as released. A fix cannot resize a
+spare, so the mix is chosen for a typical fix of 10 to 30 gates with one to
+four new state bits, at sizes that hold a load at the full reach:
+
+=======  ====================  ============================================
+Cells    Cell (sky130hd)       For
+=======  ====================  ============================================
+2        ``inv_2``             inversions and polarity fixes
+1        ``buf_4``             a long or loaded net
+2        ``nand2_1``
+2        ``nor2_2``
+1        ``a21oi_2``
+1        ``o21ai_2``
+1        ``xnor2_2``           compares and parity
+1        ``mux2_1``            a changed select
+2        ``sdfrtp_1``          state bits; the design's own scan flop with reset
+1        ``dlygate4sd3_1``     a hold fix
+1        ``conb_1``            the group's ties
+=======  ====================  ============================================
+
+A group takes 156.4 um2 of Liberty area, 14 spare cells and one tie. At the
+slow corner 150 um of met3 and one pin load a gate with about 35 fF, which is
+over the limit of ``nor2_1``, ``a21oi_1``, ``o21ai_1`` and ``xnor2_1``; hence
+their ``_2`` sizes. The group beside the clock switch has one ``sdfrtn_1``
+in place of a ``sdfrtp_1``, since the switch samples its selects on falling
+edges. A spare flop serves the clock domain of the cells around it:
+``host_clk`` in the host link, ``fe_clk`` in the sample front, ``core_clk``
+elsewhere.
+
+**Reach.** Every synthesized functional cell lies within 150 um (Manhattan)
+of a complete, unused group, measured on the final database to the group's
+farthest cell. The layout flow places the groups after global placement and
+before electrical repair and legal placement, and aims at 120 um from every
+place where a cell may stand: every free point of the core within 150 um of
+a placed synthesized cell or 60 um of a connected macro pin. The 30 um left
+are for the group's own size (median 12 um from its centre to its farthest
+cell) and the grid of points. Cells that repair and the tree add later are
+served by the groups that are there. Besides those groups, each control
+unit (window allocator, command decoder, host link, result formatter, peak
+unit), the reset synchronizers of each of the four domains and the clock
+switch have a group of their own beside them. The plan aimed at about 90
+groups placed at 130 um over the placed cells alone; on the layout, repair
+and the tree moved synthesized cells by up to 290 um after placement, out of
+the reach of such groups, so the groups cover the places where cells may go
+(section count and places below, and run spares_01).
+
+**Ties and protection.** Every spare input is tied by its group's tie cell:
+data, select, clock and scan enable low, active-low reset high. No spare
+pin floats and every output is open. The combinational spares, the ties and
+the tie nets are ``dont_touch``, so that repair keeps them. The flops are
+not, because the tree builder stops at a ``dont_touch`` flop; their clocks
+are tied low, so they take no clock power and are no tree sink. The spares
+are placed on free sites when they are created and held there, so that
+legal placement moves the functional cells around a group rather than
+splitting it; the tie stays movable, for its spacing rule.
+
+**Scan.** The spares stay out of the 16 scan chains, which keep 9,258 flops.
+A fix that uses a spare flop stitches it into the nearest chain of its
+domain, so that the block stays full scan, and records the new chain
+lengths.
+
+**Names.** Every spare is named ``spare_<group>_<type><n>``: types ``inv``,
+``buf``, ``nand``, ``nor``, ``aoi``, ``oai``, ``xnor``, ``mux``, ``dff``,
+``dffn``, ``dly`` and ``tie``. A fix finds them by that pattern.
+
+**What a fix must do.** Take spares from one group where it can. List every
+spare that it uses with each pin's new net, and pass the list to the spare
+check (``make spare-check SPARE_USED=list``), which then holds the used
+spares to those nets, every used flop to a scan chain, and the unused ones
+to every rule, and counts only complete, unused groups for the reach. Where
+a used group was the only one within reach of some cells, the check fails
+until the fix takes its spares from a group whose loss the reach survives,
+such as the units' own groups, which overlap the others. Make the fix on a
+rebuild that passes the base record check, since the masks fit only that
+base.
+
+**Base record.** No routed database or GDS is committed, and global
+placement and routing repeat exactly only at a fixed thread count and tool
+version. The release therefore commits a record of its base, written from
+its final database: each class of instance (functional, spare, tie, clock
+tree, repair, fill, tap, decap, antenna diode) with its count and a digest
+of every instance's name, master, origin and orientation, and the full
+spare table. A rebuild whose cells differ in any class fails, and so does
+every fix made on it.
+
 Verification
 ------------
 
