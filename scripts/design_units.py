@@ -23,4 +23,5 @@ NAMED_UNITS = [(rf"u_correlator_core\.g_lane\[{lane}\]\.", f"lane {lane}") for l
     (r"u_(fe|host|pll)_clock_mux\.|scan_lockup_|scan_delay_", "scan and test"),
     (r"clkbuf_|pll_chain_|pll_branch$|eco_sat_clock_", "clock tree"),
     (r"FILLER_|TAP_|ANTENNA_|PHY_", "fillers and taps"),
+    (r"spare_", "spare cells"),
 ]

@@ -152,7 +152,7 @@ def main():
     scan_flops = {name for name, (master, _) in cells.items()
                   if SCAN_FLOP.search(master) and not name.startswith("spare_")}
     plain_flops = {name for name, (master, _) in cells.items()
-                   if ANY_FLOP.search(master) and name not in scan_flops}
+                   if ANY_FLOP.search(master) and not SCAN_FLOP.search(master)}
 
     # Chains from the netlist
     tied = [index for index in range(CHAINS)
