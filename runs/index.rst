@@ -234,6 +234,42 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 574,915
+   * - `spares_01 <spares_01.rst>`_
+     - development states before f2da112, then f2da112
+     - spare groups from the plan to the release layout: four layouts, spare check, hop at the reach, the check's own tests
+     - +0.76 (flow's report)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - `base_01 <base_01.rst>`_
+     - a2621f4, 6fe50f0
+     - base record of release 2.1, two clean rebuilds compared, the check's moved-cell test
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff_10 <signoff_10.rst>`_
+     - 6fe50f0 (release 2.1; RTL e9e74e4)
+     - make signoff from a clean checkout beside the working one: SIGNOFF PASS, 29 passed (lock too), goals 7 of 7; spare and base record checks pass; timed pulse open (own check)
+     - +0.979 (low_rate +4.099, scan_shift +6.499)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 607,359
+   * - `power_04 <power_04.rst>`_
+     - f2da112 (layout of release 2.1)
+     - power by unit and kind of release 2.1 in three windows at tt and ss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `power <power.rst>`_
      - a05f93b
      - power, clock insertion and scan chain reports, and the integration tables
@@ -253,8 +289,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of release 2.0.1 (``gps_correlator``),
-written in ``signoff_09``. The rows of the retired ECO configuration of
+``signoff.csv`` holds the main figures of release 2.1 (``gps_correlator``),
+written in ``signoff_10``. The rows of the retired ECO configuration of
 release 1.2.1 (``gps_correlator_saturation``, written in ``signoff_05``) were
 removed; release 1.2.1's commit keeps them, and release 1.1's rows are in the
 history too. The sign-off command's record check compares later runs with
