@@ -13,10 +13,30 @@ timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
 they are kept with the notes. The tables in this tree describe the layout
-of release 2.0.1 (run signoff_09, commit b16350b); those of release 2.0 are
-in the tree of commit 354d836, and those of release 1.2.1 in the tree of
-commit 9b7fff0. Figures in the text that do not come from
+of release 2.1 (run signoff_10, commit 6fe50f0); those of release 2.0.1 are
+in the tree of commit a0108f9, those of release 2.0 in the tree of commit
+354d836, and those of release 1.2.1 in the tree of commit 9b7fff0. Figures in the text that do not come from
 those tables name their run.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0.1's RTL laid out again with 201 groups of spare
+cells (section Spare cells), and changes nothing at the pins: ports, pin
+shapes and places, outline, macros, straps, clocks, modes and constraints
+are those of release 2.0.1, and the pin table equals release 1.2.1's row
+for row. For the chip:
+
+- Clock insertion: ``core_clk`` reaches its registers from the switch in
+  3.443 ns at most in high rate and 3.466 ns in low rate at ss (release
+  2.0.1: 3.166 and 3.122 ns); the insertion table and the Liberty views
+  carry the new figures.
+- Power: the sustained coarse search takes 36.7 mW of standard cells at tt and idle 4.35 mW (release 2.0.1: 35.8 and 4.24 mW); the 3,015 spares leak 0.015 mW at ss (run power_04).
+- Netlist: the spares are cells of the netlist and the DEF, named
+  ``spare_<group>_<type><n>``, with their inputs on their groups' tie nets
+  (``spare_<group>_low`` and ``spare_<group>_high``) and their outputs
+  open. The scan chains are those of release 2.0.1's design: 16 chains of
+  578 or 579 flops.
 
 Release 2.0.1
 -------------
@@ -180,11 +200,12 @@ asynchronous, so the chip's power control must synchronize ``rate_ack``
 before it reads it. A switch settles within 4 cycles of the outgoing clock
 and 4 of the incoming one, at most 171 ns, and no ``core_clk`` pulse is
 narrower than 6.11 ns (*Interface*, section Rate switch). In run
-``signoff_09`` the rate-switch check made 600 switches on the routed netlist.
+``signoff_10`` the rate-switch check made 600 switches on the routed netlist.
 Without delays the narrowest pulse was 6.1095 ns. With the SDF delays of the
-slow and the fast corner the narrowest pulse was 6.0016 ns (ss) and
-6.1079 ns (ff), 107.9 and 1.6 ps short of the limit (release 2.0: 6.0946
-and 6.1044 ns, release 1.2.1: 6.1039 and 6.1069 ns). That miss is open. Part
+slow and the fast corner the narrowest pulse was 6.0185 ns (ss) and
+6.1033 ns (ff), 91.0 and 6.2 ps short of the limit (release 2.0.1: 6.0016
+and 6.1079 ns, release 2.0: 6.0946 and 6.1044 ns, release 1.2.1: 6.1039
+and 6.1069 ns). That miss is open. Part
 of it is the pin driver that the constraints assume (``buf_2``), which
 passes the rising edge of ``pll_clk`` 19 ps (ss) and 11 ps (ff) later than
 the falling one, so a chip clock buffer with more even edges narrows the
@@ -287,8 +308,28 @@ the only test mode that is timed and signed off, and its slack as the
 hand-off views give it is in section Hand-off views. The shift constraints
 hold ``scan_en`` at 1, so its change between shift and capture is timed
 only in the layout flow's constraints, and capture itself is not timed. In
-run ``signoff_09`` the scan flush check shifted a pattern through all 16
+run ``signoff_10`` the scan flush check shifted a pattern through all 16
 chains with the functional clocks running.
+
+Spare cells
+-----------
+
+From release 2.1 the layout holds 201 groups of spare cells for a later
+metal-only fix (*Specification*, section Spare cells). They change nothing
+at the pins, in the views' timing or in the modes: every spare input is
+tied by its group's tie cell, every output is open, and the spare flops
+take no clock and stand on no scan chain. The netlist and DEF name them
+``spare_<group>_<type><n>``. The tables give the mix and every group's
+place, from the release layout; the spread is the largest distance of a
+group's spare from the group's centre, and the tie's distance is given
+apart, since a tie gives only constants.
+
+.. include:: tables/spares.rst
+
+A fix made in metal alone fits the masks only on the release's base: a
+rebuild with ``make final THREADS=8`` on the tool versions of
+``tools/README.rst``, which the base record check in ``make signoff``
+compares with the release's record, class by class.
 
 Power
 -----
@@ -303,7 +344,7 @@ straps across the full width of the block, where the chip's grid joins it.
 The specification allows 3% static IR drop per rail, with each SRAM at
 4 mW. The drop counts from the chip's supply to the rails of the cells, so
 the chip's grid and the block share it, because their drops add. In run
-``signoff_09`` the sign-off measured 0.037% on ``VDD`` and 0.041% on ``VSS``
+``signoff_10`` the sign-off measured at most 0.041% on either rail
 inside the block, with the grid fed at every met5 strap of each rail. The
 chip's grid may therefore drop up to 2.95% per rail (53 mV) from its supply
 to the straps, provided it joins every strap. A chip grid that joins fewer

@@ -1,6 +1,114 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 lays out release 2.0.1's RTL (frozen at commit e9e74e4) again
+with spare cells, so that a fault found later can be fixed in metal alone.
+The outline, pins and macros are those of release 2.0.1. The release is
+commit 6fe50f0. ``make signoff`` from a clean checkout of it, placed beside
+the working checkout, built and judged the layout (run signoff_10), and the
+sign-off command gave **SIGNOFF PASS gps_correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record**. The block is still not signed off,
+because the timed rate-switch pulse width, an own check, misses its limit.
+
+Changes since 2.0.1:
+
+- **Spare cells** (*Specification*, section Spare cells; run spares_01).
+  201 groups, each of two ``inv_2``, a ``buf_4``, two ``nand2_1``, two
+  ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an ``xnor2_2``, a
+  ``mux2_1``, two ``sdfrtp_1`` (one ``sdfrtn_1`` in the clock switch's
+  group), a ``dlygate4sd3_1`` and its own ``conb_1``: 3,015 cells and
+  31,436 um2. The flow creates them after global placement, on free sites
+  that they keep, with every input tied and every output open. Every
+  synthesized cell of the final layout lies within 128.6 um of a complete
+  group against 150 um. The plan's 90 groups over the placed cells proved
+  too few on the layout, where repair moves cells by up to 290 um after
+  placement; the groups cover the places where cells can go instead.
+- **What they cost**: 31,436 um2 of cells, 5.2% of the standard-cell area, and 2,727 placed cells; 0.72 mW more on the sign-off's workload, mostly in the clock tree that the new placement built again, while the spares themselves leak 0.015 mW at ss (run power_04); core_clk insertion rose to 3.443 and 3.466 ns, 34 ps under its limit.
+- **What they allow**: a fix of 10 to 30 gates with up to four new state
+  bits within 150 um of any synthesized cell, with every gate of the group
+  able to drive 150 um of met3 and a pin within its Liberty limits (one hop
+  costs 0.33 to 1.53 ns at ss, run spares_01). A fix lists the spares that
+  it uses, and ``make spare-check SPARE_USED=list`` holds them to their new
+  nets and every used flop to a scan chain.
+- **Base record** (run base_01). ``runs/base_record.json`` holds every
+  instance of the release layout by class with counts and digests, and the
+  spare table. ``make signoff`` compares each rebuild with it and fails on
+  any difference, naming the class; a fix must start from a rebuild that
+  passes. Two clean rebuilds of the release gave the recorded base. The
+  thread count (8) and the tool versions are in ``tools/README.rst``.
+- **Checks**: the spare check runs on the placed database in CI, with four
+  scratch edits that it must fail or pass, and on the final database in
+  ``make signoff``; the chain, floorplan and scan-flush checks count the
+  spare flops apart; the flow's unconstrained-endpoint check lists the
+  spare flops' tied pins by name pattern and counts them against the spare
+  flops in the database.
+- Power by unit and kind measured on the release layout (run power_04),
+  which release 2.0.1 did not.
+
+Release 2.1 against release 2.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0.1 (signoff_09)
+     - Release 2.1 (signoff_10)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed (the lock check ran)
+   * - Power on sign-off's workload
+     - at most 103.8 mW
+     - 99.08 mW
+     - 99.80 mW
+   * - Registers, clock, logic in that figure
+     -
+     - 12.30, 8.56, 6.81 mW
+     - 12.32, 9.25, 6.83 mW
+   * - Standard cells, sustained and idle, tt (own check)
+     - at most 44.0 and 4.80 mW
+     - 35.80, 4.24 mW
+     - 36.70, 4.35 mW
+   * - Standard-cell area
+     - at most 629,962 um2
+     - 574,915 um2
+     - 607,359 um2 (spares and ties 31,436 um2)
+   * - Cells synthesized, placed
+     - 76,000 ceiling
+     - 43,869, 50,272
+     - 43,869, 52,999
+   * - Setup, ``high_rate`` at ss
+     - at least +0.5 ns
+     - +0.748 ns
+     - +0.979 ns
+   * - Setup, ``low_rate`` and ``scan_shift`` at ss
+     - 0
+     - +4.051, +6.713 ns
+     - +4.099, +6.499 ns
+   * - Hold, worst
+     - 0
+     - +0.080 ns (scan shift, ff)
+     - +0.064 ns (scan shift, ff)
+   * - ``core_clk`` insertion, high and low rate, ss
+     - at most 3.5 ns
+     - 3.166, 3.122 ns
+     - 3.443, 3.466 ns
+   * - Skew, core
+     - at most 0.6 ns
+     - 0.238 ns
+     - 0.300 ns
+   * - Spare reach, farthest synthesized cell
+     - at most 150 um
+     - none
+     - 128.6 um, 201 groups
+   * - Timed rate-switch pulse, ss and ff
+     - at least 6.1095 ns
+     - 6.0016, 6.1079 ns (open)
+     - 6.0185, 6.1033 ns (open)
+
 Release 2.0.1
 -------------
 

@@ -1096,7 +1096,7 @@ elsewhere.
 
 **Reach.** Every synthesized functional cell lies within 150 um (Manhattan)
 of a complete, unused group, measured on the final database to the group's
-farthest cell. The layout flow places the groups after global placement and
+farthest spare; the tie gives only constants and is not counted. The layout flow places the groups after global placement and
 before electrical repair and legal placement, and aims at 120 um from every
 place where a cell may stand: every free point of the core within 150 um of
 a placed synthesized cell or 60 um of a connected macro pin. The 30 um left
@@ -1105,11 +1105,14 @@ cell) and the grid of points. Cells that repair and the tree add later are
 served by the groups that are there. Besides those groups, each control
 unit (window allocator, command decoder, host link, result formatter, peak
 unit), the reset synchronizers of each of the four domains and the clock
-switch have a group of their own beside them. The plan aimed at about 90
-groups placed at 130 um over the placed cells alone; on the layout, repair
-and the tree moved synthesized cells by up to 290 um after placement, out of
-the reach of such groups, so the groups cover the places where cells may go
-(section count and places below, and run spares_01).
+switch have a group of their own beside them. Release 2.1 has 201 groups:
+3,015 cells with their ties and 31,436 um2, 5.2% of its standard-cell area.
+The plan had aimed at about 90 groups placed at 130 um over the placed cells
+alone (14,100 um2). On the layout, legalization split groups dropped into
+the full strips at the SRAM read ports, and repair moved synthesized cells
+by up to 290 um after placement, out of the reach of such groups; so the
+groups now stand on free sites from the start and cover the places where
+cells may go (run spares_01).
 
 **Ties and protection.** Every spare input is tied by its group's tie cell:
 data, select, clock and scan enable low, active-low reset high. No spare

@@ -201,13 +201,24 @@ Target                                    What it checks
                                           that must not change behaviour
 ``make portable``                         Every Tcl command and option of the layout and report scripts
                                           is one of OpenROAD's
+``make check-spares``,                    Every spare group complete with its tie, every unused spare's
+``make spare-check``                      input on its tie and output open, combinational spares and ties
+                                          ``dont_touch``, no unused spare flop on a chain, every
+                                          synthesized cell within 150 um of a complete, unused group; on
+                                          the placed and on the final database, with a fix's list of used
+                                          spares (``SPARE_USED``)
+``make spare-faults``                     The spare check on four scratch edits of the placed database: a
+                                          missing cell and a floating input fail, a trial fix with its
+                                          flop on a chain passes, the same fix off the chain fails
+``make base-record``,                     The final database against the committed base record, class by
+``make base-record-fault``                class; one moved cell must fail it in the functional class alone
 ========================================  =============================================================
 
-Every project check passes on the release layout (run signoff_03) except
-``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest pulses are
-6.1040 ns at ss and 6.1070 ns at ff against 6.1095 ns, a miss listed in
-``signoff/pending`` with the three designs of the switch path that were tried
-(run rate_switch_timed).
+Every project check passes on the release layout (run signoff_10, release
+2.1) except ``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest
+pulses are 6.0185 ns at ss and 6.1033 ns at ff against 6.1095 ns, a miss
+listed in ``signoff/pending`` with the designs of the switch path that were
+tried (run rate_switch_timed).
 
 Gate-level runs in Verilator
 ----------------------------
