@@ -382,7 +382,7 @@ model-test:
 	$(PYTEST) model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 early: $(STAMPS)/export.$(EXPORT_HASH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/gps_correlator.def --out $(SIGNOFF_OUT)/early

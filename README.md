@@ -139,9 +139,9 @@ The test command is
     make ci
 
 which runs the model's unit tests, checks that the committed cases are the
-model's, runs sign-off's lock, design, bench and mutant checks, runs the
-random synchronizer delay check and the check that the layout scripts use
-only OpenROAD's commands, lays the block out through placement with its
+model's, runs sign-off's lock, design, bench, mutant and coverage checks,
+runs the random synchronizer delay check and the check that the layout
+scripts use only OpenROAD's commands, lays the block out through placement with its
 floorplan, scan-chain, spare and pin checks, runs the spare check on four
 scratch edits that it must fail or pass, runs sign-off's early check and
 proves the placed netlist equal to the RTL. Every layout stage that it
