@@ -15,9 +15,9 @@ set rate_select [get_ports rate_sel]
 set_max_delay $crossing_delay -ignore_clock_latency -from $rate_select
 set_false_path -hold -from $rate_select
 
-# Each side's gate enable goes to the other side's synchronizer, and the
-# PLL side's enable also leaves as rate_ack and enters the core through its
-# own synchronizer
+# Each side's turn flop goes to the other side's synchronizer, and the PLL
+# side's enable leaves as rate_ack and enters the core through its own
+# synchronizer
 set switch_handshake [get_pins {u_clock_switch.u_pll_other_sync.stages?0?*/D u_clock_switch.u_fe_other_sync.stages?0?*/D u_rate_ack_sync.stages?0?*/D}]
 set_max_delay $crossing_delay -ignore_clock_latency -to $switch_handshake
 set_false_path -hold -to $switch_handshake

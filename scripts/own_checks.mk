@@ -22,19 +22,20 @@ POWER_LIB ?= $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 own-checks: rate-switch rate-switch-ss rate-switch-ff reset-x sync-delay scan-flush idle-power equivalence-final \
   spare-check base-record base-record-fault
 
-# Rate switches under traffic, on the RTL or on RATE_NETLIST without delays.
-# RATE_SWITCH_OUTPUT names the output pin of the switch's combining gate,
-# where a netlist run measures core_clk: Y, or X on a layout made before the
-# output stage became two levels of NAND gates.
+# Rate switches and re-switches under traffic, on the RTL or on RATE_NETLIST
+# without delays. RATE_SWITCH_OUTPUT names the output pin of the switch's
+# combining gate, where a netlist run measures core_clk: Y, or X on a layout
+# made before the output stage became two levels of NAND gates.
 RATE_BENCH = tests/rate_switch_tb.sv
 RATE_NETLIST ?= $(FINAL_DIR)/gps_correlator.v
 RATE_SWITCH_OUTPUT ?= Y
 RATE_SWITCHES ?= 200
+RATE_RESWITCHES ?= 200
 RATE_SEEDS ?= 1 2 3
 
 rate-switch:
 	python3 scripts/rate_switch_check.py --work $(CHECKS_DIR)/rate_switch \
-	  --switches $(RATE_SWITCHES) --seeds $(RATE_SEEDS) --simulate \
+	  --switches $(RATE_SWITCHES) --reswitches $(RATE_RESWITCHES) --seeds $(RATE_SEEDS) --simulate \
 	  "$(if $(RATE_NETLIST),$(call simulate_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)),$(call simulate_rtl,$(CHECK_RTL_FILES),$(RATE_BENCH),rate_switch_tb))"
 
 # The same on RATE_NETLIST with the delays of the slow and the fast corner.
@@ -46,6 +47,7 @@ RATE_DB ?= $(RESULTS)/6_final.odb
 RATE_SPEF_DIR ?= $(FINAL_DIR)
 RATE_VIEWS ?= $(VIEWS_DIR)
 RATE_TIMED_SWITCHES ?= 200
+RATE_TIMED_RESWITCHES ?= 200
 RATE_TIMED_SEEDS ?= 1 2 3
 RATE_SDF_DIR = $(CHECKS_DIR)/sdf
 RATE_LIBS_ss_100C_1v60 = $(SLOW_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro).lib)
@@ -61,7 +63,7 @@ $(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/wr
 define rate_switch_timed
 	grep -h ' at u_clock_switch' $(RATE_SDF_DIR)/$(1)_stages.txt
 	python3 scripts/rate_switch_check.py --work $(CHECKS_DIR)/rate_switch_$(1) \
-	  --switches $(RATE_TIMED_SWITCHES) --seeds $(RATE_TIMED_SEEDS) --simulate \
+	  --switches $(RATE_TIMED_SWITCHES) --reswitches $(RATE_TIMED_RESWITCHES) --seeds $(RATE_TIMED_SEEDS) --simulate \
 	  "$(call simulate_timed_netlist,$(RATE_NETLIST),$(RATE_BENCH),rate_switch_tb) $(call sim_define,SWITCH_OUTPUT=$(RATE_SWITCH_OUTPUT)) +sdf=$(RATE_SDF_DIR)/$(1).sdf"
 endef
 

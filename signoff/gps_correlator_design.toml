@@ -57,8 +57,8 @@ reason = "asynchronous rate request from the chip's power control, taken on fall
 scheme = "synchroniser"
 # Synthesis names the PLL side's enable register (pll_enable in the RTL)
 # after the output port that it drives straight, rate_ack.
-from = ["u_clock_switch.rate_ack", "u_clock_switch.fe_enable"]
-reason = "each side's gate enable is synchronized into the other side, so that a gate opens only after the other has closed; pll_enable also reaches the core as rate_ack"
+from = ["u_clock_switch.pll_turn", "u_clock_switch.fe_turn", "u_clock_switch.rate_ack"]
+reason = "each side's turn flop is synchronized into the other side, which holds the token while the two differ (PLL side) or agree (front-end side), so that a gate opens only after the other has closed and passed the token; the PLL side's enable reaches the core as rate_ack"
 
 [[crossing]]
 scheme = "reset"

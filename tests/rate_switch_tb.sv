@@ -1,4 +1,4 @@
-// Rate switches under traffic: core clock settling and pulse widths at random phases
+// Rate switches and re-switches under traffic: settling, pulse widths and gate overlap at random phases
 module rate_switch_tb;
 
   timeunit 1ns;
@@ -64,6 +64,18 @@ module rate_switch_tb;
   end
 `else
   assign core_clock = dut.core_clk;
+`endif
+
+  // Gate enables at pin B of the two clock gates, whose instance names
+  // the netlist keeps
+  wire pll_gate_enable;
+  wire fe_gate_enable;
+`ifdef GATE_NETLIST
+  assign pll_gate_enable = dut.\u_clock_switch.u_pll_gate .B;
+  assign fe_gate_enable = dut.\u_clock_switch.u_fe_gate .B;
+`else
+  assign pll_gate_enable = dut.u_clock_switch.u_pll_gate.B;
+  assign fe_gate_enable = dut.u_clock_switch.u_fe_gate.B;
 `endif
 
   int errors = 0;
@@ -201,14 +213,17 @@ module rate_switch_tb;
   realtime fe_rise = -1.0e9;
   realtime core_rise = -1.0;
   realtime core_fall = -1.0;
-  // Narrowest pulses from reset release to the first switch, and after it
+  // Narrowest pulses from reset release to the first switch, over the
+  // plain switches, and over the re-switches
   localparam int STARTUP = 0;
   localparam int SWITCHING = 1;
+  localparam int RESWITCHING = 2;
+  localparam string PHASE_NAMES [3] = '{"startup", "switching", "reswitching"};
 
-  realtime min_high [2] = '{1.0e9, 1.0e9};
-  realtime min_low [2] = '{1.0e9, 1.0e9};
-  realtime min_high_at [2];
-  realtime min_low_at [2];
+  realtime min_high [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime min_low [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime min_high_at [3];
+  realtime min_low_at [3];
   int phase = STARTUP;
   int core_edges = 0;
   int edges [3] = '{0, 0, 0};
@@ -221,6 +236,7 @@ module rate_switch_tb;
   int outgoing;
   int outgoing_start;
   int outgoing_cycles;
+  int outgoing_pulses;
   int incoming_start;
   realtime settled;
   event settled_event;
@@ -274,6 +290,7 @@ module rate_switch_tb;
         settled = core_rise;
         -> settled_event;
       end else if (pending && pulse_source == outgoing) begin
+        outgoing_pulses++;
         outgoing_cycles = edges[outgoing] - outgoing_start;
         incoming_start = edges[incoming];
       end
@@ -286,6 +303,36 @@ module rate_switch_tb;
       fail("core_clk unknown");
     end
   end
+
+  // Gate overlap: both enables high while test_mode is low. The openings
+  // of each gate are counted too, so that a probe that never moves fails.
+  int overlaps [3] = '{0, 0, 0};
+  int pll_gate_opens [3] = '{0, 0, 0};
+  int fe_gate_opens [3] = '{0, 0, 0};
+  realtime longest_overlap [3] = '{0.0, 0.0, 0.0};
+  realtime longest_overlap_at [3] = '{0.0, 0.0, 0.0};
+  realtime overlap_start = -1.0;
+  int overlap_phase;
+
+  task automatic end_overlap();
+    realtime length;
+    length = $realtime - overlap_start;
+    overlaps[overlap_phase]++;
+    if (length > longest_overlap[overlap_phase]) begin
+      longest_overlap[overlap_phase] = length;
+      longest_overlap_at[overlap_phase] = overlap_start;
+    end
+    fail($sformatf("both gate enables high for %0.3f ns from %0.3f ns", length, overlap_start));
+    overlap_start = -1.0;
+  endtask
+
+  // rate_ack may change once after each rate_sel change, to its new value.
+  // The bench waits on ack_owed, which the monitor clears, so that a change
+  // of rate_sel in the same time step as rate_ack is seen after it.
+  bit ack_checking = 1'b0;
+  bit ack_owed = 1'b0;
+  int ack_changes = 0;
+  int ack_unfollowed = 0;
 
   // One switch: settling from the rate_sel change to the first core_clk
   // edge of the incoming clock, counted in cycles of each clock after the
@@ -324,6 +371,78 @@ module rate_switch_tb;
     if (rate_ack !== value) begin
       fail($sformatf("switch %0d: rate_ack did not become %0d", number, value));
     end
+  endtask
+
+  // Re-switches. The chip may change rate_sel again as soon as rate_ack
+  // has followed the previous change, even before the incoming gate of that
+  // switch has opened.
+  task automatic select_rate(bit value);
+    ack_owed = 1'b1;
+    rate_sel = value;
+  endtask
+
+  task automatic wait_ack_followed(int number);
+    fork
+      wait (!ack_owed);
+      #(SETTLE_TIMEOUT_NS);
+    join_any
+    disable fork;
+    if (ack_owed) begin
+      fail($sformatf("re-switch %0d: rate_ack did not follow rate_sel at %b", number, rate_sel));
+    end
+  endtask
+
+  // Delay after rate_ack: exactly 0 in one case of eight, otherwise even
+  // over 0 to 100 ns or over 0 to 200 ns. Most then come while the other
+  // side is still taking the first change, which lasts up to three fe_clk
+  // cycles.
+  function automatic realtime reswitch_delay();
+    case ($urandom % 8)
+      0: return 0.0;
+      1, 2, 3: return random_ns(0.0, 100.0);
+      default: return random_ns(0.0, 200.0);
+    endcase
+  endfunction
+
+  // One re-switch: away from the rate given, and back to it after the
+  // delay. The return is judged like a plain switch in ns, from the second
+  // rate_sel change to the first core_clk pulse of the clock selected again.
+  // Its cycle counts are printed, but only a return that still saw a pulse
+  // of the outgoing clock has a last outgoing pulse to count incoming
+  // cycles from, so the check holds the counts to their limits only then.
+  task automatic reswitch(bit high_rate, int number);
+    realtime delay;
+    realtime change;
+    select_rate(!high_rate);
+    wait_ack_followed(number);
+    delay = reswitch_delay();
+    if (delay > 0.0) begin
+      #(delay);
+    end
+
+    incoming = high_rate ? PLL : FE;
+    outgoing = high_rate ? FE : PLL;
+    outgoing_start = edges[outgoing];
+    outgoing_cycles = 0;
+    outgoing_pulses = 0;
+    incoming_start = edges[incoming];
+    pending = 1'b1;
+    select_rate(high_rate);
+    change = $realtime;
+    fork
+      @(settled_event);
+      #(SETTLE_TIMEOUT_NS);
+    join_any
+    disable fork;
+    if (pending) begin
+      pending = 1'b0;
+      fail($sformatf("re-switch %0d: no core_clk edge from the incoming clock", number));
+    end else begin
+      $display("RESWITCH %0d %s delay_ns=%0.3f settle_ns=%0.3f outgoing_pulses=%0d outgoing_cycles=%0d incoming_cycles=%0d",
+               number, high_rate ? "to_high" : "to_low", delay, settled - change, outgoing_pulses,
+               outgoing_cycles, edges[incoming] - incoming_start);
+    end
+    wait_ack_followed(number);
   endtask
 
   // Traffic: a coarse search that outlasts the run, and STATUS requests
@@ -367,8 +486,9 @@ module rate_switch_tb;
 
   // Run: a few resets from random states first, because the switch must
   // also start cleanly at either rate, with the PLL off or on at low rate;
-  // then a search and switches back and forth
+  // then a search, switches back and forth, and re-switches
   int switches;
+  int reswitches;
   int resets;
   int number;
   bit high_rate;
@@ -377,6 +497,9 @@ module rate_switch_tb;
   initial begin
     if (!$value$plusargs("switches=%d", switches)) begin
       switches = 200;
+    end
+    if (!$value$plusargs("reswitches=%d", reswitches)) begin
+      reswitches = 200;
     end
     if (!$value$plusargs("resets=%d", resets)) begin
       resets = 10;
@@ -432,6 +555,27 @@ module rate_switch_tb;
       number++;
     end
 
+    // Re-switches in both directions in turn, with pll_clk running
+    // throughout. Between them a quiet switch moves to the rate at which
+    // the next one starts.
+    if (!pll_running) begin
+      pll_running = 1'b1;
+      #(random_ns(100.0, 400.0));
+    end
+    phase = RESWITCHING;
+    ack_owed = 1'b0;
+    ack_checking = 1'b1;
+    for (number = 0; number < reswitches; number++) begin
+      if (number > 0) begin
+        select_rate(!high_rate);
+        wait_ack_followed(number);
+        high_rate = !high_rate;
+        #(random_ns(200.0, 600.0));
+      end
+      reswitch(high_rate, number);
+      #(random_ns(200.0, 600.0));
+    end
+
     // The search must have kept going through every switch
     traffic_on = 1'b0;
     #(3000.0);
@@ -448,9 +592,16 @@ module rate_switch_tb;
              status_sent, status_received, last_status[5][31:16], last_status[5][15:0]);
     foreach (min_high[i]) begin
       $display("PULSES %s core_edges=%0d min_high_ns=%0.4f at %0.3f min_low_ns=%0.4f at %0.3f",
-               i == STARTUP ? "startup" : "switching", core_edges, min_high[i], min_high_at[i], min_low[i],
-               min_low_at[i]);
+               PHASE_NAMES[i], core_edges, min_high[i], min_high_at[i], min_low[i], min_low_at[i]);
     end
+    if (overlap_start >= 0.0) begin
+      end_overlap();
+    end
+    foreach (overlaps[i]) begin
+      $display("GATES %s overlaps=%0d longest_ns=%0.3f at %0.3f pll_opens=%0d fe_opens=%0d", PHASE_NAMES[i],
+               overlaps[i], longest_overlap[i], longest_overlap_at[i], pll_gate_opens[i], fe_gate_opens[i]);
+    end
+    $display("ACKS reswitching changes=%0d unfollowed=%0d", ack_changes, ack_unfollowed);
     $display("RATE DONE errors=%0d", errors);
     $finish;
   end
@@ -460,6 +611,45 @@ module rate_switch_tb;
     fail("watchdog");
     $display("RATE DONE errors=%0d", errors);
     $finish;
+  end
+
+  // Gate overlap and rate_ack monitors. They stand after every other
+  // process, because a process takes its random seed in the order of
+  // declaration, and so the plain switches keep the draws they had before.
+  always @(pll_gate_enable or fe_gate_enable or test_mode) begin
+    if (pll_gate_enable === 1'b1 && fe_gate_enable === 1'b1 && test_mode === 1'b0) begin
+      if (measuring && overlap_start < 0.0) begin
+        overlap_start = $realtime;
+        overlap_phase = phase;
+      end
+    end else if (overlap_start >= 0.0) begin
+      end_overlap();
+    end
+  end
+
+  always @(posedge pll_gate_enable) begin
+    if (measuring) begin
+      pll_gate_opens[phase]++;
+    end
+  end
+
+  always @(posedge fe_gate_enable) begin
+    if (measuring) begin
+      fe_gate_opens[phase]++;
+    end
+  end
+
+  always @(rate_ack) begin
+    if (ack_checking) begin
+      if (ack_owed && rate_ack === rate_sel) begin
+        ack_changes++;
+        ack_owed = 1'b0;
+      end else begin
+        ack_unfollowed++;
+        fail($sformatf("rate_ack became %b with rate_sel at %b and no change of rate_sel to follow",
+                       rate_ack, rate_sel));
+      end
+    end
   end
 
 endmodule
