@@ -848,3 +848,88 @@ and the plan was fixed.
      - ``make spare-faults`` in CI: a trial fix that takes the peak unit's
        group, its flop stitched into a chain, passes with its list; the same
        fix with the flop off the chain fails.
+
+Review of the clock switch's token (release 2.2)
+------------------------------------------------
+
+After release 2.1 a simulation of the switch with ``rate_sel`` returned soon
+after ``rate_ack`` fell showed the fault of row C1. The token switch that
+replaces it (*Specification*, section Clocks) was reviewed with cases of
+every time at which ``rate_sel`` may change, synchronizers resolving either
+way, the PLL stopped and restarted, resets at any moment and test mode, and
+an event model of the plan. No case under the rules gave two open gates, a
+short pulse, a missed settling limit or a stuck token. The review showed the
+faults of rows C2 to C6 at the edges of the rules, and the plan and
+*Interface* were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At high rate, ``rate_sel`` falls, ``rate_ack`` falls when the PLL
+       side has closed, and ``rate_sel`` rises again 15 to 80 ns later.
+       The PLL side reopens on its old view of the front-end gate while the
+       front-end side opens too: both gates are open for 12 to 36 ns,
+       ``core_clk`` is the OR of both clocks with low pulses down to 0.16 ns,
+       and ``rate_ack`` rises, falls and rises again.
+     - serious
+     - One token, passed through the turn flops, gives the right to open a
+       gate; a side passes it on the edge at which it closes.
+     - ``make rate-switch``: 200 re-switches a seed in both directions,
+       0 to 200 ns after ``rate_ack`` follows; the previous switch fails
+       with 31 to 38 overlaps a seed.
+   * - C2
+     - With the synchronizers reset by each side's own reset, the front-end
+       side, which holds the token after reset, acts before its ``rate_sel``
+       synchronizer has loaded: with ``rate_sel`` high at the release two
+       ``fe_clk`` pulses pass before ``pll_clk``, and a ``rate_sel`` that
+       rises 1 ns after the release settles in 190.8 ns.
+     - moderate
+     - The front-end side sees the PLL turn flop inverted, so it takes the
+       token only once both its synchronizers have loaded. After the
+       release ``rate_sel`` keeps its value until ``rate_ack`` has risen, or
+       for 8 ``fe_clk`` cycles at low rate.
+     - ``make rate-switch`` counts the gate openings from each reset: the
+       ``fe_clk`` gate opens only at low-rate starts.
+   * - C3
+     - ``rate_sel`` rises again at once after ``rate_ack`` falls, and the
+       chip then stops ``pll_clk``, as the old rule let it. The front-end
+       side passes the token back to a PLL side without a clock, and
+       ``core_clk`` stops for good. The same happens when ``rate_sel`` falls
+       just after a release at high rate and the PLL is stopped.
+     - serious
+     - *Interface*: ``pll_clk`` may be stopped only while ``rate_sel`` is
+       low, once ``rate_ack`` has fallen after its last fall, or when
+       ``rate_sel`` has been low since the release.
+     - A rule for the chip. The benches stop ``pll_clk`` only so, and the
+       top-level bench fails a case that stops it with ``rate_ack`` high.
+   * - C4
+     - ``rst_n`` asserted 2 ns after a rising edge of ``pll_clk`` closes the
+       gate at once and leaves a 2 ns ``core_clk`` pulse, against a limit
+       that *Interface* stated without exception.
+     - minor
+     - *Interface* states that the pulse in which ``rst_n`` is asserted may
+       be cut short, while every register is reset.
+     - None needed. The checks measure pulses only outside reset.
+   * - C5
+     - ``test_mode`` falling with ``rst_n`` high leaves the switch flops with
+       shifted data, so both sides may hold the token and open together.
+     - moderate
+     - *Interface*: ``test_mode`` changes only while ``rst_n`` is low, and
+       ``rst_n`` stays low for 200 ns after it falls.
+     - The top-level bench's test-mode phase keeps the rule.
+   * - C6
+     - *Interface* did not say how ``rate_ack`` behaves across a reset, gave
+       the pulse limit rounded up to 6.11 ns, which an even ``pll_clk``
+       misses by 0.5 ps, and did not say where settling is counted from.
+     - minor
+     - Stated: ``rate_ack`` is 0 from the assertion of ``rst_n``; the limit
+       is 6.1095 ns; settling counts from the pin to the first rising edge
+       from the incoming clock.
+     - ``make rate-switch``, which holds pulses to 6.1095 ns.

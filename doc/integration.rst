@@ -215,7 +215,7 @@ To go to low rate:
 
 1. Drive ``rate_sel`` low.
 2. Wait for ``rate_ack`` to fall. The PLL side of the switch has then shut
-   its gate.
+   its gate and passed the core clock to the front-end side.
 3. Stop the PLL if nothing else needs it. It must not stop earlier,
    because the outgoing gate needs its own clock to close, and a PLL
    stopped before ``rate_ack`` falls stops ``core_clk`` for good.
@@ -226,9 +226,10 @@ To go to high rate:
 2. Drive ``rate_sel`` high.
 3. ``rate_ack`` rises once ``pll_clk`` drives the core.
 
-The rate-switch check always waits for ``rate_ack`` to follow one change
-before it makes the next, and the chip should do the same. A search goes on
-across a switch. Blocks keep their timing, so a coarse search that runs on
+The chip must wait for ``rate_ack`` to follow one change of ``rate_sel``
+before it makes the next, and may then make it at once. The other rules,
+after a reset, for stopping the PLL and for ``test_mode``, are in
+*Interface* (section Rate switch). A search goes on across a switch. Blocks keep their timing, so a coarse search that runs on
 at low rate discards blocks, and the status counters show it. ``fe_clk``
 must run whenever ``rst_n`` is high.
 

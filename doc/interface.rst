@@ -427,18 +427,35 @@ Rate switch
 
 ``rate_sel`` is asynchronous. A change is taken through two falling-edge
 synchronizer flops on each side of the switch. The outgoing clock's gate closes
-first, then the incoming clock's gate opens. The switch settles within 4 cycles
-of the outgoing clock plus 4 of the incoming one, and ``core_clk`` never has a
-pulse narrower than half a high-rate period (6.11 ns). ``rate_ack`` rises when
-the ``pll_clk`` gate has opened and falls when it has closed.
+first, then the incoming clock's gate opens, and the two are never open
+together. The switch settles within 4 cycles of the outgoing clock plus 4 of
+the incoming one (171.1 ns), counted from the change of ``rate_sel`` at the pin
+to the first rising edge of ``core_clk`` from the incoming clock. ``core_clk``
+never has a pulse narrower than half a high-rate period (6.1095 ns), except
+the pulse that ``rst_n`` cuts short when it is asserted. ``rate_ack`` rises
+when the ``pll_clk`` gate has opened and falls when it has closed, once for
+each change of ``rate_sel``. It is 0 from the assertion of ``rst_n``, and
+with ``rate_sel`` high it rises after the release once the ``pll_clk`` gate
+has opened.
 
 Integration rules:
 
-- ``pll_clk`` may be stopped only after ``rate_ack`` has fallen.
+- ``rate_sel`` may change again once ``rate_ack`` has followed the last
+  change, at once if need be. ``rate_ack`` falls before the ``fe_clk`` gate
+  opens, so if ``rate_sel`` rises again soon after, that gate may still open
+  for one or more whole ``fe_clk`` cycles before the ``pll_clk`` gate opens
+  again.
+- After ``rst_n`` is released, ``rate_sel`` keeps its value until ``rate_ack``
+  has risen if it is high, and for 8 ``fe_clk`` cycles (245 ns) if it is low.
+- ``pll_clk`` may be stopped only while ``rate_sel`` is low, and only once
+  ``rate_ack`` has fallen after the last fall of ``rate_sel`` or, if
+  ``rate_sel`` has been low since the release of ``rst_n``, at any time.
 - ``rate_sel`` may rise only once ``pll_clk`` runs at its frequency.
 - ``fe_clk`` runs whenever ``rst_n`` is high.
 - ``rate_sel`` must be low when ``rst_n`` is released with ``pll_clk`` stopped,
   since the core clock only starts on the selected source.
+- ``test_mode`` changes only while ``rst_n`` is low, and ``rst_n`` stays low
+  for at least 200 ns after ``test_mode`` falls.
 
 A search continues across a switch. Blocks keep their timing, so a search that
 needs more cycles than a low-rate block gives discards blocks, and the counters

@@ -561,21 +561,36 @@ the PLL but has no phase relation to it. ``core_clk`` is a generated clock on
 the output of the combining gate of the switch (``u_clock_switch/u_combine``),
 with ``pll_clk`` or ``fe_clk`` as its master.
 
-The clock switch has one side per source. Each side takes ``rate_sel`` and the
-enable of the other side through two falling-edge synchronizer flops, and
-updates its own enable on a falling edge. A gate therefore opens and closes
-only while its clock is low. The outgoing side closes first, and the incoming
-side opens only after it has seen the other closed. This gives the settling
-time and pulse width stated in *Interface* (section Rate switch).
+The clock switch has one side per source, and one token that gives the
+right to open a gate. Each side has a turn flop. The PLL side holds the token
+while the two turn flops differ, and the front-end side while they agree.
+Each side takes ``rate_sel`` and the other side's turn flop through two
+falling-edge synchronizer flops, and updates its enable and its turn flop on
+a falling edge of its own clock:
+
+- A side that holds the token opens its gate while ``rate_sel`` names its
+  clock.
+- When ``rate_sel`` names the other clock, the holder closes its gate and
+  passes the token on the same edge, by toggling its turn flop.
+
+A gate therefore opens and closes only while its clock is low, and the
+incoming side opens only after the outgoing one has closed and passed the
+token. Only the holder toggles its turn flop, so a late view of the other
+side's turn flop can delay an opening but never allow one, whenever
+``rate_sel`` changes. A reversal that arrives before the incoming gate has
+opened is handled as two switches: the incoming side may open for one to
+three whole cycles of its clock, and then passes the token back. This gives the
+settling time and pulse width stated in *Interface* (section Rate switch).
 ``rate_ack`` is the enable of the PLL side.
 
-Each side sees the other's enable through synchronizers that reset to 1.
-After a reset each side therefore takes the other's gate as open, and
-neither opens before it has seen the other closed. With a reset value of 0,
-both gates opened together for a few cycles after the reset was released,
-and ``core_clk`` had a low pulse of 0.7 to 1.2 ns. The rate-switch check
-starts its switches from random resets, and over 300 switches it finds no
-pulse below 6.11 ns.
+Both turn flops reset to 0, which gives the token to the front-end side,
+because ``pll_clk`` may be stopped while ``rst_n`` is low. Each side's
+synchronizers are cleared by that side's own reset. The front-end side sees
+the PLL turn flop inverted, so that its synchronizer's reset value reads as
+the PLL side holding the token, and it takes the token only once its
+``rate_sel`` synchronizer has loaded as well. With ``rate_sel`` high at the
+release it then passes the token at once, without a ``fe_clk`` pulse, and
+the PLL gate opens on the third falling edge of ``pll_clk`` after that.
 
 The output stage is two levels of NAND gates: a ``nand3b`` for each source
 (``test_mode`` on its inverted input, the side's enable and the clock) and a
@@ -1207,9 +1222,10 @@ Scan flush                              A pattern through all 16 chains, with ``
                                         ``pll_clk`` toggling during shift
 Four-state reset                        No control output is unknown after reset, in the
                                         four-state simulator
-Rate-switch settling and pulse width    Rate switches under traffic from random resets, settling
-                                        within 4 outgoing plus 4 incoming cycles and no
-                                        ``core_clk`` pulse below 6.11 ns
+Rate-switch settling and pulse width    Rate switches and re-switches under traffic from random
+                                        resets, settling within 4 outgoing plus 4 incoming cycles,
+                                        no ``core_clk`` pulse below 6.1095 ns and never both gates
+                                        open
 Skew and insertion                      Core tree insertion at most 3.5 ns from the switch inputs,
                                         skew at most 0.6 ns, in both rate modes
 Idle power                              Idle standard-cell power at most 15% of the workload's, from

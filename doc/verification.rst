@@ -178,7 +178,11 @@ Target                                    What it checks
 ========================================  =============================================================
 ``make rate-switch``                      Rate switches under traffic from random resets on the final
                                           netlist without delays: settling within 4 outgoing plus 4
-                                          incoming cycles, no ``core_clk`` pulse below 6.11 ns
+                                          incoming cycles, no ``core_clk`` pulse below 6.1095 ns; then
+                                          re-switches in both directions, ``rate_sel`` changed back 0 to
+                                          200 ns after ``rate_ack`` follows, with the two gate enables
+                                          never high together and ``rate_ack`` changing once for each
+                                          change of ``rate_sel``
 ``make rate-switch-ss``,                  The same on the routed netlist with the delays of the slow and
 ``make rate-switch-ff``                   the fast corner
 ``make reset-x``                          No control output unknown after both resets at their minimum
