@@ -177,9 +177,12 @@ first peak is the largest, the second the largest of the rest. A window of 4
 or more bins always has two peaks.
 
 The first ``PEAKS`` header of a search is offered on ``res_valid`` at most
-``sweep + dump + scan + 40`` core clock cycles plus 7 ``host_clk`` cycles
-after the last sample of the search's last block has been taken at the sample
-port. The three terms are:
+``sweep + dump + scan + 40`` core clock cycles plus 2 ``fe_clk`` cycles and 6
+``host_clk`` cycles after the last sample of the search's last block has been
+taken at the sample port. The ``fe_clk`` cycles take the sample through the
+pin register and the hand-off, and the host cycles cover the result FIFO's
+crossing, with one to spare for a synchronizer that resolves late. The three
+terms are:
 
 =========  =========================  ===============================================
 Term       Coarse time                Fine time
@@ -190,13 +193,16 @@ Term       Coarse time                Fine time
 =========  =========================  ===============================================
 
 A coarse search at high rate, for example, offers its ``PEAKS`` within
-1,320 core cycles and 7 host cycles, 16.26 us. Sixteen fine windows of 60 bins
-give 120 + 240 + 15 + 40 = 415 core cycles. The bound holds for a search in
-which no block is discarded. A coarse search at low rate can have two sweeps
-waiting in the buffers, which adds 512 cycles. The header comes one host cycle
-later for every cycle in which ``res_valid`` is high with an earlier word. If
-the rate changes during the wait, the cycles count at the low rate, and the
-settling time of the switch is added.
+1,320 core cycles, 2 ``fe_clk`` cycles and 6 host cycles, 16.31 us. Sixteen
+fine windows of 60 bins give 120 + 240 + 15 + 40 = 415 core cycles, which at
+low rate, where the two ``fe_clk`` cycles are core cycles too, come to
+12.85 us with the host cycles. The bound holds for a search in which no block
+is discarded. A coarse search at low rate can have two sweeps waiting in the
+buffers, so its bound is 512 core cycles longer, whether or not it discards
+blocks. No bound is given for other searches that discard blocks. The header
+comes one host cycle later for every cycle in which ``res_valid`` is high with
+an earlier word. If the rate changes during the wait, the cycles count at the
+low rate, and the settling time of the switch is added.
 
 Throughput counters
 -------------------
@@ -272,15 +278,18 @@ Other bits of words 0 and 3 must be zero. After reset every entry has PRN 1,
 phase 0, zero words and 0 bins.
 
 ``START`` payload: word 0 is the start block number ``S``. The difference
-``(S - B) mod 2^32``, with ``B`` the current block number when ``START``
-executes, must lie from 5 to 2^31 - 1, or the command gets error 4. The five
-blocks cover the lanes' seek of the start code phase of both their window
-slots (at most 256 core cycles each, two low-rate blocks), which must end
-before block ``S`` has been captured, and the sample front's wake-up. A fine-time ``START`` with no window on is a parameter error.
+``(S - B) mod 2^32`` must lie from 5 to 2^31 - 1, or the command gets error 4.
+``B`` is the current block number when ``START`` executes, taken from the
+core's copy (as in ``STATUS`` word 1), which steps up to 3 core cycles after
+the sample front's counter. The five blocks cover the lanes' seek of the start
+code phase of both their window slots (at most 256 core cycles each, two
+low-rate blocks), which must end before block ``S`` has been captured, and the
+sample front's wake-up. A fine-time ``START`` with no window on is a parameter
+error.
 
 ``READ_BINS`` payload: bits 10:0 the first bin ``b0``, bits 27:16 the count
 ``n``. ``b0`` and ``n`` are multiples of 4, ``n`` from 4 to 2048 and
-``b0 + n`` at most 2048.
+``b0 + n`` at most 2048. Other bits are ignored.
 
 Result packets
 --------------
@@ -293,8 +302,8 @@ Bits     Field       Meaning
 15:0     length      Number of payload words
 =======  ==========  ==========================================
 
-``PEAKS`` (0x81, length 2), one packet per window in window order, coarse time
-giving window 0 only:
+``PEAKS`` (0x81, length 2), one packet per window that takes part, in window
+order, coarse time giving window 0 only:
 
 =====  =======  ==========================================
 Word   Bits     Field
@@ -369,10 +378,10 @@ Code  Cause
 5     Field out of range
 ====  ==========================================================
 
-After an unknown opcode or a wrong length the payload words that the header
-announced are read and dropped, so the stream stays in step. Where several
-errors apply, the lowest code is given. Reserved bits of every result word are
-zero.
+A command that gets an ``ERROR`` has no other effect. After an unknown opcode
+or a wrong length the payload words that the header announced are read and
+dropped, so the stream stays in step. Where several errors apply, the lowest
+code is given. Reserved bits of every result word are zero.
 
 Search states
 -------------
@@ -405,19 +414,24 @@ Commands execute one at a time in arrival order. Their responses leave in
 command order, and a packet is never split by another.
 
 - ``PEAKS`` packets are produced by the search, not by a command. They are
-  queued at packet boundaries, so relative to a ``STATUS`` response of a
-  command that arrived during the search their order is free.
-- ``START`` after ``READ_BINS`` waits until the last ``BINS`` word has been read
-  from the noncoherent banks, so a new search never overwrites a read-out. It
-  does not wait for the host to take the words. The start lead is measured when
-  ``START`` executes, so a host that holds ``res_ready`` low through a long
-  read-out must leave more than five blocks of lead.
+  queued at packet boundaries, so relative to any response of a command that
+  arrived during the search their order is free.
+- ``START`` after ``READ_BINS`` executes once the last ``BINS`` word has been
+  read from the noncoherent banks, so a new search never overwrites a
+  read-out. The banks are read one word a core cycle and at most 25 words
+  ahead of the host (the formatter's 8-word queue, the 16-word result FIFO and
+  the word on ``res_data``). The start lead is measured when ``START``
+  executes, so it must also cover the read-out. For 2,048 bins that is about
+  1,000 host cycles (five blocks) at high rate and 1,024 core cycles (eight
+  blocks) at low rate, and longer while the host holds ``res_ready`` low.
 - ``READ_BINS`` or ``STATUS`` after the last ``PEAKS`` of a search see the banks
   and counters of that search.
 - ``ABORT`` while ``START`` is armed cancels it. ``CONFIG`` or ``WINDOW`` then
   applies to the next ``START`` only.
 - ``ABORT`` during the reporting state sends the ``PEAKS`` packets already
   queued and no others.
+- ``ABORT`` before the search's first dump leaves the noncoherent sums as they
+  were.
 - ``ABORT`` during a dump leaves the noncoherent sums of the bins already dumped
   updated and the rest from the interval before. Their contents are then
   undefined for the host.
@@ -472,6 +486,7 @@ even at low rate. After release:
 - the sample and block counters start at zero with the next sample,
 - the clock switch selects the clock that ``rate_sel`` names,
 - the configuration and the window table hold their reset values,
+- the ``STATUS`` counters, the overrun flag and the mode bit read zero,
 - no search is armed, and both FIFOs are empty.
 
 ``host_rst_n`` resets the host link alone, and must be held low for at least

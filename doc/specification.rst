@@ -895,8 +895,8 @@ block's function at the ports is unchanged, so the model, the bench and the
 cases stay. The hand-off's own output changes from 6 to 2 bits a sample.
 
 **P4, block number gate.** ``current_block`` and its two increment halves
-change only at three edges: the low half at the step's edge, the high half
-one edge later and ``current_block`` itself one more edge later. They move
+change only at three edges: ``current_block`` itself at the step's edge, the
+low half one edge later and the high half one more edge later. They move
 to a root gate whose enable is the step itself (the synchronized toggle
 against its last value, two registers with reset beside the gate) or a
 2-bit counter that the step loads for the two cycles after it, so that the

@@ -30,15 +30,18 @@ Besides the packets, the bench checks in every run:
 - that ``cmd_ready`` and ``res_valid`` are low while a reset is asserted,
 - that the first command word after every reset is taken in the first
   ``host_clk`` cycle in which ``cmd_ready`` is high,
-- that the first ``PEAKS`` header of every search comes within the bound of
-  *Interface* (section Peaks), counted from the last sample of the search's
-  last block,
+- that the first ``PEAKS`` header of every search comes within its bound,
+  counted from the last sample of the search's last block,
 - that the run ends before its watchdog.
 
-The ``PEAKS`` bound is counted at the rate of the wait, and at the low rate
-with the settling time added if ``rate_ack`` changed in it. A host reset
-between the two events lifts the bound for that search, which the bench
-notes. A run that receives ``PEAKS`` but holds none of them to a bound fails.
+The bench takes the ``PEAKS`` bound as ``sweep + dump + scan + 40`` core
+cycles and 7 ``host_clk`` cycles up to the first ``host_clk`` edge that finds
+the header on ``res_valid``. That is the bound of *Interface* (section Peaks)
+less its two ``fe_clk`` cycles. The bound is counted at the rate of the wait,
+and at the low rate with the settling time added if ``rate_ack`` changed in
+it. A host reset between the two events lifts the bound for that search,
+which the bench notes. A run that receives ``PEAKS`` but holds none of them to
+a bound fails.
 
 Bench runs
 ----------
