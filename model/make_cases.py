@@ -193,9 +193,11 @@ def peaks_transfer_ns(plan):
     return 3 * len(plan.entries) * HOST_PERIOD_NS
 
 
-# Bound on the first PEAKS header after the last sample of a search (Interface,
-# section Peaks): the last sweep, dump and first window's scan, plus the fixed
-# pipeline and crossings
+# Bound on the first PEAKS header that the bench checks, from the last sample
+# of a search to the host_clk edge that finds the header: the last sweep, dump
+# and first window's scan, plus the fixed pipeline and crossings. It is the
+# bound of Interface (section Peaks) without its two fe_clk cycles, because
+# the committed cases carry these figures.
 PEAKS_BOUND_CORE_CYCLES = 40
 PEAKS_BOUND_HOST_CYCLES = 7
 
