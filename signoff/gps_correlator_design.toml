@@ -55,10 +55,11 @@ reason = "asynchronous rate request from the chip's power control, taken on fall
 
 [[crossing]]
 scheme = "synchroniser"
-# Synthesis names the PLL side's enable register (pll_enable in the RTL)
-# after the output port that it drives straight, rate_ack.
-from = ["u_clock_switch.pll_turn", "u_clock_switch.fe_turn", "u_clock_switch.rate_ack"]
-reason = "each side's turn flop is synchronized into the other side, which holds the token while the two differ (PLL side) or agree (front-end side), so that a gate opens only after the other has closed and passed the token; the PLL side's enable reaches the core as rate_ack"
+# The PLL side's enable (rate_ack) is no crossing in either mode: at high
+# rate the core's synchronizer takes it on a clock of the same source, and
+# at low rate the mode constraints hold it at 0.
+from = ["u_clock_switch.pll_turn", "u_clock_switch.fe_turn"]
+reason = "each side's turn flop is synchronized into the other side, which holds the token while the two differ (PLL side) or agree (front-end side), so that a gate opens only after the other has closed and passed the token"
 
 [[crossing]]
 scheme = "reset"
