@@ -261,6 +261,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 607,359
+   * - `clock_switch_01 <clock_switch_01.rst>`_
+     - cd2dc51, 4868236
+     - the clock switch's quick-return fault, the token switch, the rate-switch check's re-switches on both (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff_11 <signoff_11.rst>`_
+     - 69dedcc (release 2.2; RTL 4868236)
+     - make signoff from a clean checkout beside the working one: SIGNOFF PASS, 29 passed, goals 7 of 7; a first run of 5795858 failed the crossings check; timed pulse open (own check)
+     - +1.245 (low_rate +3.953, scan_shift +6.624)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,580
    * - `power_04 <power_04.rst>`_
      - f2da112 (layout of release 2.1)
      - power by unit and kind of release 2.1 in three windows at tt and ss
@@ -289,8 +307,8 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of release 2.1 (``gps_correlator``),
-written in ``signoff_10``. The rows of the retired ECO configuration of
+``signoff.csv`` holds the main figures of release 2.2 (``gps_correlator``),
+written in ``signoff_11``. The rows of the retired ECO configuration of
 release 1.2.1 (``gps_correlator_saturation``, written in ``signoff_05``) were
 removed; release 1.2.1's commit keeps them, and release 1.1's rows are in the
 history too. The sign-off command's record check compares later runs with

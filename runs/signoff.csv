@@ -6,18 +6,18 @@ gps_correlator,bench_idle_start_ns,9414
 gps_correlator,bench_lanes,8
 gps_correlator,bench_sustained_end_ns,115544
 gps_correlator,bench_sustained_start_ns,28964
-gps_correlator,cell_area_um2,607359
+gps_correlator,cell_area_um2,607580
 gps_correlator,core_area_um2,5.65647e+06
 gps_correlator,die_area_um2,5.80035e+06
-gps_correlator,excepted_endpoints,1234
+gps_correlator,excepted_endpoints,1238
 gps_correlator,exceptions,38
-gps_correlator,hold_slack_ns,0.064275
+gps_correlator,hold_slack_ns,0.091954
 gps_correlator,max_delays_ns,12.219
 gps_correlator,period_ns,12.219
-gps_correlator,power_mw,99.7984
-gps_correlator,setup_slack_ns,0.979366
-gps_correlator,synth_cells,43869
-gps_correlator,timed_endpoints,70016
+gps_correlator,power_mw,99.5219
+gps_correlator,setup_slack_ns,1.24488
+gps_correlator,synth_cells,43727
+gps_correlator,timed_endpoints,70040
 gps_correlator,updates_per_lane_high_rate,320
 gps_correlator,updates_per_lane_low_rate,128
-gps_correlator,wire_length_um,3.1058e+06
+gps_correlator,wire_length_um,3.14754e+06
