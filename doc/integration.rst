@@ -13,10 +13,34 @@ timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
 they are kept with the notes. The tables in this tree describe the layout
-of release 2.1 (run signoff_10, commit 6fe50f0); those of release 2.0.1 are
-in the tree of commit a0108f9, those of release 2.0 in the tree of commit
+of release 2.2 (run signoff_11, commit 69dedcc); those of release 2.1 are
+in the tree of commit cd2dc51, those of release 2.0.1 in the tree of commit
+a0108f9, those of release 2.0 in the tree of commit
 354d836, and those of release 1.2.1 in the tree of commit 9b7fff0. Figures in the text that do not come from
 those tables name their run.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the clock switch, so that the two gates are never open
+together when ``rate_sel`` changes soon after ``rate_ack`` has followed,
+and is laid out again with 199 groups of spare cells. Ports, pin shapes and
+places, outline, macros, straps, clocks, modes and constraints are those of
+release 2.1, and the pin table equals release 1.2.1's row for row. For the
+chip:
+
+- Rate switch: ``rate_ack`` keeps its meaning and timing. The chip's rules
+  after a reset, for stopping the PLL and for ``test_mode`` are new or
+  stated exactly (section Rate switch).
+- Clock insertion: ``core_clk`` reaches its registers from the switch in
+  3.301 ns at most in high rate and 3.278 ns in low rate at ss (release
+  2.1: 3.443 and 3.466 ns); the insertion table and the Liberty views
+  carry the new figures.
+- Power: the sustained coarse search takes 36.4 mW of standard cells at tt
+  and idle 4.40 mW (release 2.1: 36.7 and 4.35 mW).
+- Netlist: the switch has two more flops (``u_clock_switch.pll_turn`` and
+  ``u_clock_switch.fe_turn``), and the 16 scan chains hold 9,260 flops, 578
+  or 579 each. The spares are named as in release 2.1, in 199 groups.
 
 Release 2.1
 -----------
@@ -199,13 +223,16 @@ and ``rate_ack`` is 1 while ``pll_clk`` drives the core. Both are
 asynchronous, so the chip's power control must synchronize ``rate_ack``
 before it reads it. A switch settles within 4 cycles of the outgoing clock
 and 4 of the incoming one, at most 171 ns, and no ``core_clk`` pulse is
-narrower than 6.11 ns (*Interface*, section Rate switch). In run
-``signoff_10`` the rate-switch check made 600 switches on the routed netlist.
-Without delays the narrowest pulse was 6.1095 ns. With the SDF delays of the
-slow and the fast corner the narrowest pulse was 6.0185 ns (ss) and
-6.1033 ns (ff), 91.0 and 6.2 ps short of the limit (release 2.0.1: 6.0016
-and 6.1079 ns, release 2.0: 6.0946 and 6.1044 ns, release 1.2.1: 6.1039
-and 6.1069 ns). That miss is open. Part
+narrower than 6.1095 ns (*Interface*, section Rate switch). In run
+``signoff_11`` the rate-switch check made 600 switches and 600 re-switches,
+``rate_sel`` changed back 0 to 200 ns after ``rate_ack`` had followed, on
+the routed netlist. The two gates were never open together, and
+``rate_ack`` changed once for each change of ``rate_sel``. Without delays
+the narrowest pulse was 6.1095 ns. With the SDF delays of the slow and the
+fast corner it was 6.0010 ns (ss) and 6.1055 ns (ff), 108.5 and 4.0 ps short
+of the limit (release 2.1: 6.0185 and 6.1033 ns, release 2.0.1: 6.0016 and
+6.1079 ns, release 2.0: 6.0946 and 6.1044 ns, release 1.2.1: 6.1039 and
+6.1069 ns). That miss is open. Part
 of it is the pin driver that the constraints assume (``buf_2``), which
 passes the rising edge of ``pll_clk`` 19 ps (ss) and 11 ps (ff) later than
 the falling one, so a chip clock buffer with more even edges narrows the
@@ -216,9 +243,10 @@ To go to low rate:
 1. Drive ``rate_sel`` low.
 2. Wait for ``rate_ack`` to fall. The PLL side of the switch has then shut
    its gate and passed the core clock to the front-end side.
-3. Stop the PLL if nothing else needs it. It must not stop earlier,
-   because the outgoing gate needs its own clock to close, and a PLL
-   stopped before ``rate_ack`` falls stops ``core_clk`` for good.
+3. Stop the PLL if nothing else needs it, and keep ``rate_sel`` low until
+   it runs again. It must not stop earlier, because the outgoing gate needs
+   its own clock to close, and a PLL stopped before ``rate_ack`` falls, or
+   while ``rate_sel`` is high, stops ``core_clk`` until it runs again.
 
 To go to high rate:
 
@@ -229,8 +257,9 @@ To go to high rate:
 The chip must wait for ``rate_ack`` to follow one change of ``rate_sel``
 before it makes the next, and may then make it at once. The other rules,
 after a reset, for stopping the PLL and for ``test_mode``, are in
-*Interface* (section Rate switch). A search goes on across a switch. Blocks keep their timing, so a coarse search that runs on
-at low rate discards blocks, and the status counters show it. ``fe_clk``
+*Interface* (section Rate switch). A search goes on across a switch.
+Blocks keep their timing, so a coarse search that runs on at low rate
+discards blocks, and the status counters show it. ``fe_clk``
 must run whenever ``rst_n`` is high.
 
 Resets
@@ -309,13 +338,14 @@ the only test mode that is timed and signed off, and its slack as the
 hand-off views give it is in section Hand-off views. The shift constraints
 hold ``scan_en`` at 1, so its change between shift and capture is timed
 only in the layout flow's constraints, and capture itself is not timed. In
-run ``signoff_10`` the scan flush check shifted a pattern through all 16
+run ``signoff_11`` the scan flush check shifted a pattern through all 16
 chains with the functional clocks running.
 
 Spare cells
 -----------
 
-From release 2.1 the layout holds 201 groups of spare cells for a later
+From release 2.1 the layout holds groups of spare cells (199 in release
+2.2) for a later
 metal-only fix (*Specification*, section Spare cells). They change nothing
 at the pins, in the views' timing or in the modes: every spare input is
 tied by its group's tie cell, every output is open, and the spare flops
@@ -345,7 +375,7 @@ straps across the full width of the block, where the chip's grid joins it.
 The specification allows 3% static IR drop per rail, with each SRAM at
 4 mW. The drop counts from the chip's supply to the rails of the cells, so
 the chip's grid and the block share it, because their drops add. In run
-``signoff_10`` the sign-off measured at most 0.041% on either rail
+``signoff_11`` the sign-off measured at most 0.041% on either rail
 inside the block, with the grid fed at every met5 strap of each rail. The
 chip's grid may therefore drop up to 2.95% per rail (53 mV) from its supply
 to the straps, provided it joins every strap. A chip grid that joins fewer

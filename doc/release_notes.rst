@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 mends the clock switch and lays the block out again from the
+mended RTL (frozen at commit 4868236) on the outline, pins and macros of
+release 2.1, with spare cells and a new base record. The release is commit
+69dedcc. ``make signoff`` from a clean checkout of it, placed beside the
+working checkout, built and judged the layout (run signoff_11), and the
+sign-off command gave **SIGNOFF PASS gps_correlator: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record**. The block is still
+not signed off, because the timed rate-switch pulse width, an own check,
+misses its limit.
+
+Changes since 2.1:
+
+- **Clock switch** (*Specification*, section Clocks; run clock_switch_01).
+  In every earlier release, a ``rate_sel`` returned 15 to 80 ns after
+  ``rate_ack`` fell could open both gates for 12 to 36 ns, with ``core_clk``
+  low pulses down to 0.16 ns and an extra fall and rise of ``rate_ack``.
+  One token now passes between the two sides through their turn flops, and
+  a gate opens only while its side holds it. Settling and the edge counts
+  are those of release 2.1, and ``rate_ack`` keeps its meaning.
+- **Rules for the chip** (*Interface*, section Rate switch). ``rate_sel``
+  may change again at once after ``rate_ack`` has followed; after a reset
+  it keeps its value until ``rate_ack`` has risen, or for 8 ``fe_clk``
+  cycles at low rate; ``pll_clk`` may be stopped only while ``rate_sel`` is
+  low and ``rate_ack`` has fallen; ``test_mode`` changes only while
+  ``rst_n`` is low. The pulse limit is given as 6.1095 ns, and settling is
+  counted from the pin to the first ``core_clk`` edge of the incoming clock.
+- **Rate-switch check**: 200 re-switches a seed in both directions,
+  ``rate_sel`` changed back 0 to 200 ns after ``rate_ack`` followed, judged
+  for gate overlap, ``rate_ack`` changes, pulse widths and settling. It
+  fails on the switch of release 2.1 and passes on the new one.
+- **Interface**: the first-``PEAKS`` bound counts two ``fe_clk`` cycles and
+  six host cycles, with its examples; ``START`` after ``READ_BINS`` waits
+  for the read-out, about five blocks at high rate and eight at low rate
+  for 2,048 bins; and seven gaps are closed (a refused command has no
+  other effect, ``PEAKS`` order against any response, ``READ_BINS``'s other
+  bits, ``STATUS`` after a reset, ``ABORT`` before the first dump, windows
+  that take part, the block number of the start lead).
+- **CI** runs the sign-off's coverage check too (12 minutes in all).
+- The ECO of release 1.2.1 is kept under ``eco/release_1_2_1/``, outside the
+  build and CI.
+
+Release 2.2 against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.1 (signoff_10)
+     - Release 2.2 (signoff_11)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - Power on sign-off's workload
+     - at most 103.8 mW
+     - 99.80 mW
+     - 99.52 mW
+   * - Registers, clock, logic in that figure
+     -
+     - 12.32, 9.25, 6.83 mW
+     - 12.35, 8.89, 6.88 mW
+   * - Standard cells, sustained and idle, tt (own check)
+     - at most 44.0 and 4.80 mW
+     - 36.70, 4.35 mW
+     - 36.40, 4.40 mW
+   * - Standard-cell area
+     - at most 629,962 um2
+     - 607,359 um2
+     - 607,580 um2 (spares and ties 31,124 um2)
+   * - Cells synthesized, placed besides fill and taps
+     - 76,000 ceiling
+     - 43,869, 53,009
+     - 43,727, 52,986
+   * - Setup, ``high_rate`` at ss
+     - at least +0.5 ns
+     - +0.979 ns
+     - +1.245 ns
+   * - Setup, ``low_rate`` and ``scan_shift`` at ss
+     - 0
+     - +4.099, +6.499 ns
+     - +3.953, +6.624 ns
+   * - Hold, worst
+     - 0
+     - +0.064 ns (scan shift, ff)
+     - +0.092 ns (scan shift, ff)
+   * - ``core_clk`` insertion, high and low rate, ss
+     - at most 3.5 ns
+     - 3.443, 3.466 ns
+     - 3.301, 3.278 ns
+   * - Skew, core
+     - at most 0.6 ns
+     - 0.300 ns
+     - 0.258 ns
+   * - Spare reach, farthest synthesized cell
+     - at most 150 um
+     - 128.6 um, 201 groups
+     - 128.6 um, 199 groups
+   * - Re-switches: gate overlaps, stray ``rate_ack`` changes
+     - none
+     - not checked (31 to 38 overlaps a seed on the RTL)
+     - none in 600, with and without delays
+   * - Timed rate-switch pulse, ss and ff
+     - at least 6.1095 ns
+     - 6.0185, 6.1033 ns (open)
+     - 6.0010, 6.1055 ns (open)
+
 Release 2.1
 -----------
 

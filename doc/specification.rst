@@ -1120,8 +1120,8 @@ cell) and the grid of points. Cells that repair and the tree add later are
 served by the groups that are there. Besides those groups, each control
 unit (window allocator, command decoder, host link, result formatter, peak
 unit), the reset synchronizers of each of the four domains and the clock
-switch have a group of their own beside them. Release 2.1 has 201 groups:
-3,015 cells with their ties and 31,436 um2, 5.2% of its standard-cell area.
+switch have a group of their own beside them. Release 2.2 has 199 groups:
+2,985 cells with their ties and 31,124 um2, 5.1% of its standard-cell area.
 The plan had aimed at about 90 groups placed at 130 um over the placed cells
 alone (14,100 um2). On the layout, legalization split groups dropped into
 the full strips at the SRAM read ports, and repair moved synthesized cells

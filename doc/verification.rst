@@ -221,11 +221,12 @@ Target                                    What it checks
 ``make base-record-fault``                class; one moved cell must fail it in the functional class alone
 ========================================  =============================================================
 
-Every project check passes on the release layout (run signoff_10, release
-2.1) except ``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest
-pulses are 6.0185 ns at ss and 6.1033 ns at ff against 6.1095 ns, a miss
+Every project check passes on the release layout (run signoff_11, release
+2.2) except ``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest
+pulses are 6.0010 ns at ss and 6.1055 ns at ff against 6.1095 ns, a miss
 listed in ``signoff/pending`` with the designs of the switch path that were
-tried (run rate_switch_timed).
+tried (run rate_switch_timed). Their re-switches found no gate overlap and
+no stray ``rate_ack`` change.
 
 Gate-level runs in Verilator
 ----------------------------

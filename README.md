@@ -9,66 +9,63 @@ is one flat level in sky130hd with ten SRAM macros, and runs at 81.84 MHz on
 the chip PLL (high rate, coarse-time searches) or at 32.736 MHz on the front
 end's clock (low rate, fine-time searches).
 
-Release 2.1 (commit 6fe50f0) is release 2.0.1's RTL (frozen at e9e74e4)
-laid out again with 201 groups of spare cells, so that a fault found later
-can be fixed in metal alone, on the same outline, pins and macros. Every
-synthesized cell lies within 150 um of a complete group of 14 spares and a
-tie (run spares_01), and the release commits a base record of its layout,
-which every rebuild must match before a fix is made on it (run base_01).
-Release 2.0.1 is commit b16350b (*Release notes*). The picture is the
-release's layout (run signoff_10).
+Release 2.2 (commit 69dedcc) mends the clock switch, which opened both
+gates when the chip returned `rate_sel` soon after `rate_ack` fell (run
+clock_switch_01): one token now passes between the switch's two sides, and
+a gate opens only while its side holds it. The block is laid out again from
+the mended RTL (frozen at 4868236) on the same outline, pins and macros,
+with 199 groups of spare cells, and its base record is that of the new
+layout. Release 2.1 is commit 6fe50f0 (*Release notes*). The picture is the
+release's layout (run signoff_11).
 
-<img src="runs/layout.png" width="480" alt="Routed layout of release 2.1: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
+<img src="runs/layout.png" width="480" alt="Routed layout of release 2.2: eight coherent banks in two rows, the two noncoherent banks at the east ends, the logic in the central channel">
 
-The figures come from run signoff_10, `make signoff` from a clean checkout
-of commit 6fe50f0 placed beside the working checkout; the release 2.0.1
-column is run signoff_09, from a clean checkout of commit b16350b. The
-sign-off command gave **SIGNOFF PASS gps_correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record**, with every goal met. The block is
-still **not signed off**, because the rate-switch pulse width with delays,
-an own check, misses its limit, as in every release (below).
+The figures come from run signoff_11, `make signoff` from a clean checkout
+of commit 69dedcc placed beside the working checkout; the release 2.1
+column is run signoff_10. The sign-off command gave **SIGNOFF PASS
+gps_correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record**, with every goal met. The block is still **not signed off**,
+because the rate-switch pulse width with delays, an own check, misses its
+limit, as in every release (below).
 
-| Target | Limit | Release 2.1 | Release 2.0.1 |
+| Target | Limit | Release 2.2 | Release 2.1 |
 | --- | --- | --- | --- |
-| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; goal: at least +0.5 ns | setup slack +0.979 ns | +0.748 ns |
-| Core clock, low rate | 30.547 ns | setup slack +4.099 ns | +4.051 ns |
-| Scan shift | 40 ns | setup slack +6.499 ns | +6.713 ns |
-| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.064 ns (scan shift, ff) | +0.080 ns |
-| Power on the sign-off's workload | goal: at most 103.8 mW | 99.80 mW (registers 12.32, clock 9.25, logic 6.83, SRAM views 71.40) | 99.08 mW (12.30, 8.56, 6.81, 71.40) |
-| Standard cells, sustained coarse search, tt | at most 44.0 mW | 36.70 mW | 35.80 mW |
-| Standard cells, idle, tt | at most 4.80 mW | 4.35 mW | 4.24 mW |
-| Idle share | 15% of a coarse search's standard-cell power | 11.8% at tt | 11.8% |
-| Standard-cell area | goal: no larger than 629,962 um2 | 607,359 um2, of which spares and ties 31,436 um2 | 574,915 um2 |
-| Spare cells | every synthesized cell within 150 um of a complete group | 201 groups, 3,015 cells; farthest cell 128.6 um | none |
-| Base record | every rebuild equal to the release's, class by class | two clean rebuilds equal; one moved cell fails it | none |
+| Core clock, high rate | 12.219 ns (81.84 MHz), ss_100C_1v60, 5% OCV; goal: at least +0.5 ns | setup slack +1.245 ns | +0.979 ns |
+| Core clock, low rate | 30.547 ns | setup slack +3.953 ns | +4.099 ns |
+| Scan shift | 40 ns | setup slack +6.624 ns | +6.499 ns |
+| Hold, every mode at ff_n40C_1v95, tt and ss | 50 ps uncertainty | worst +0.092 ns (scan shift, ff) | +0.064 ns |
+| Power on the sign-off's workload | goal: at most 103.8 mW | 99.52 mW (registers 12.35, clock 8.89, logic 6.88, SRAM views 71.40) | 99.80 mW (12.32, 9.25, 6.83, 71.40) |
+| Standard cells, sustained coarse search, tt | at most 44.0 mW | 36.40 mW | 36.70 mW |
+| Standard cells, idle, tt | at most 4.80 mW | 4.40 mW | 4.35 mW |
+| Idle share | 15% of a coarse search's standard-cell power | 12.1% at tt | 11.8% |
+| Standard-cell area | goal: no larger than 629,962 um2 | 607,580 um2, of which spares and ties 31,124 um2 | 607,359 um2 |
+| Spare cells | every synthesized cell within 150 um of a complete group | 199 groups, 2,985 cells; farthest cell 128.6 um | 201 groups, 3,015 cells; 128.6 um |
+| Base record | every rebuild equal to the release's, class by class | the run's rebuild equal; one moved cell fails it | two clean rebuilds equal |
 | Throughput | 2,560 bin updates per block at high rate, 1,024 at low rate | 2,560 and 1,024 | 2,560 and 1,024 |
-| Size | about 38,000 instances planned, 76,000 ceiling | 43,869 synthesized, 52,999 placed | 43,869, 50,272 |
-| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.443 ns high rate, 3.466 ns low rate | 3.166, 3.122 ns |
-| Clock slew | 150 ps at tt | 114.0 ps | 122.1 ps |
-| Skew in each domain | 0.6 ns | core 0.30, pll 0.30, scan 0.34, fe 0.10 ns, host 0.05 ns | core 0.24 ns |
+| Size | about 38,000 instances planned, 76,000 ceiling | 43,727 synthesized; 52,986 placed besides fill and taps | 43,869; 53,009 |
+| core_clk insertion from the switch inputs | 3.5 ns in both rate modes, ss | 3.301 ns high rate, 3.278 ns low rate | 3.443, 3.466 ns |
+| Clock slew | 150 ps at tt | 123.8 ps | 114.0 ps |
+| Skew in each domain | 0.6 ns | core 0.26, scan 0.34, fe 0.09, host 0.05, pll 0.00 ns | core 0.30 ns |
 | Outline, pins, macros | as release 1.2.1 | held; the pin check finds 26 of 26 pin-table rows equal | held |
 | Routing layers | signals met1 to met4, power met4 and met5 | held; 0 DRC markers | held; 0 |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.041% worst rail (an estimate) | 0.037% VDD, 0.041% VSS |
-| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.11 ns | no delays: passes; **with delays 6.0185 ns (ss) and 6.1033 ns (ff): open** | 6.0016, 6.1079 ns: open |
-| Scan | 16 chains | 16 chains of 578 or 579 flops (9,258), all flushed; spare flops off the chains | the same |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.037% VDD, 0.041% VSS (an estimate) | 0.041% worst rail |
+| Rate switch | settling within 4 + 4 cycles, no core_clk pulse under 6.1095 ns, one gate open at a time | 600 switches and 600 re-switches: settling at most 143.4 ns of 171.1, no overlap; no delays: passes; **with delays 6.0010 ns (ss) and 6.1055 ns (ff): open** | 6.0185, 6.1033 ns: open; both gates open on a quick return |
+| Scan | 16 chains | 16 chains of 578 or 579 flops (9,260), all flushed; spare flops off the chains | 9,258 flops |
 | Verification | 90% lines and branches; mutant bars | coverage 99.6% lines, 98.5% branches; mutants 30 of 30 and 20 of 20 (28 of 30 by the locked bench alone) | the same |
-| Equivalence of the final netlist with the RTL | proved | sign-off rtl check: passed, 7 of 7 (326 of 28,384 points on random runs); own proof: equivalent | passed, 7 of 7; equivalent |
+| Equivalence of the final netlist with the RTL | proved | sign-off rtl check: passed, 7 of 7 (260 of 28,390 points on random runs); own proof: equivalent | passed, 7 of 7; equivalent |
 | Crossing exceptions in the layout flow | the mode constraints' | every stage from floorplan to final database, as the flow's constraints read afresh | the same |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 115 of 115 | 115 of 115 |
 
-What the spares cost and allow: 31,436 um2 of cells (5.2% of the standard-cell area; area 607,359 against 574,915 um2 in release 2.0.1), 2,727 more placed cells, 0.72 mW more on the sign-off's workload (99.80 against 99.08 mW, mostly in the clock tree, which the new placement built again; the spares themselves leak 0.015 mW at ss), and a new layout whose core_clk insertion rose to 3.466 ns of 3.5; high-rate setup came out +0.979 ns. They allow a fix of 10 to 30
-gates with up to four new state bits anywhere in the logic, each gate able
-to drive 150 um of met3 and a pin within its Liberty limits (one hop costs
-0.33 to 1.53 ns at ss). A fix must start from a rebuild with `make final
-THREADS=8` on the tool versions of [tools](tools/README.rst), which `make
-base-record` confirms, and list the spares that it uses for `make
-spare-check SPARE_USED=list` (*Specification*, section Spare cells).
-
-The plan placed about 90 groups over the placed cells at 130 um. On the
-layout that left cells beyond reach: legalization split groups dropped into
-the full strips at the SRAM read ports, and timing repair on the clock
-tree moved SRAM input drivers by up to 290 um. The groups now stand on free
-sites from the start and cover every place where a cell can stand near the
-logic, at 120 um; the farthest synthesized cell is 128.6 um from its group.
+The spare groups allow a fix of 10 to 30 gates with up to four new state
+bits anywhere in the logic, each gate able to drive 150 um of met3 and a
+pin within its Liberty limits (one hop costs 0.33 to 1.53 ns at ss on
+release 2.1's wires, run spares_01). A fix must start from a rebuild with `make final THREADS=8` on
+the tool versions of [tools](tools/README.rst), which `make base-record`
+confirms, and list the spares that it uses for `make spare-check
+SPARE_USED=list` (*Specification*, section Spare cells). The mend of the
+switch needed two new falling-edge flops, one in each clock domain, and the
+switch's spare group holds one, so release 2.2 is a new layout rather than
+a metal-only fix of release 2.1 (run clock_switch_01).
 
 LANES is 8: six lanes would miss the specification's 320 bin updates per
 block per lane (*Specification*, section Rates and sizes). The block is flat,
@@ -76,19 +73,22 @@ so sign-off's timing is already flat timing of the whole design.
 
 ## RTL freeze
 
-The RTL of releases 2.0, 2.0.1 and 2.1 is frozen at commit e9e74e4: rtl/
-is not changed after it. Release 2.0.1 changed only synthesis, the layout
-flow and the sign-off's configuration, and release 2.1 only the layout flow
-(the spare stage) and the project's own checks. Release 1.1's RTL was frozen at commit
-b1ba3e4, and release 1.2.1 changed it only through its ECO patch.
+The RTL of release 2.2 is frozen at commit 4868236: rtl/ is not changed
+after it. It differs from that of releases 2.0, 2.0.1 and 2.1 (frozen at
+e9e74e4) in the clock switch alone. Release 2.0.1 changed only synthesis,
+the layout flow and the sign-off's configuration, and release 2.1 only the
+layout flow (the spare stage) and the project's own checks. Release 1.1's
+RTL was frozen at commit b1ba3e4, and release 1.2.1 changed it only through
+its ECO patch.
 
 ## What is open
 
 - **Rate-switch pulse width with delays**: the narrowest core_clk pulse is
-  6.0185 ns (ss) and 6.1033 ns (ff), both low pulses, against 6.1095 ns, half
-  the high-rate period (run signoff_10); release 2.0.1 gave 6.0016 and
-  6.1079 ns, release 2.0 6.0946 and 6.1044 ns, release 1.2.1 6.1039 and
-  6.1069 ns after three designs of the switch path. With an ideal 50% source any imbalance of the pin-to-core
+  6.0010 ns (ss) and 6.1055 ns (ff), both low pulses, against 6.1095 ns,
+  half the high-rate period (run signoff_11); release 2.1 gave 6.0185 and
+  6.1033 ns, release 2.0.1 6.0016 and 6.1079 ns, release 2.0 6.0946 and
+  6.1044 ns, release 1.2.1 6.1039 and 6.1069 ns after three designs of the
+  switch path. With an ideal 50% source any imbalance of the pin-to-core
   path's rise and fall delays fails this limit, and the imbalance moves
   with each layout of the PLL chain; on release 2.0 none of 216 in-place
   choices of the chain's end cells and the switch gates came within the
@@ -98,21 +98,28 @@ b1ba3e4, and release 1.2.1 changed it only through its ECO patch.
   mutant and the block number gate's power-only mutant, is an extra bench,
   which the sign-off does not count at a release; the locked bench alone
   catches 28 of 30.
-- Hold at the fast corner in scan shift is +0.064 ns.
-- core_clk insertion from the switch inputs rose to 3.443 ns (high rate)
-  and 3.466 ns (low rate) at ss, 34 ps under the 3.5 ns limit (release
-  2.0.1: 3.166 and 3.122 ns). The latest sink now hangs behind lane 2's
-  clock gate through a 618 um leaf net; the tree builder chose it on the new
-  placement, and it was not studied further.
-- A fix that takes its spares from one of the 182 lattice groups leaves the
+- Hold at the fast corner in scan shift is +0.092 ns.
+- The chip must keep three rules of *Interface* (section Rate switch) that
+  the switch relies on: ``pll_clk`` stops only while ``rate_sel`` is low and
+  ``rate_ack`` has fallen, ``rate_sel`` keeps its value for a while after
+  ``rst_n`` is released, and ``test_mode`` changes only in reset. A chip that
+  breaks the first stops ``core_clk`` until the PLL runs again (design
+  review, rows C3 and C5); no bench breaks them.
+- The top-level bench, which is locked, holds the first ``PEAKS`` header to
+  ``sweep + dump + scan + 40`` core and 7 host cycles, two ``fe_clk`` cycles
+  tighter than *Interface* (section Peaks). The design can miss that by up
+  to 33 ns for a 4-bin window in window entry 15 at some clock phases; the
+  locked cases do not reach it.
+- A fix that takes its spares from one of the lattice groups leaves the
   cells around that group beyond the reach of any complete group, and the
   spare check then fails it: only the ten units' own groups overlap the
   lattice. A second fix in the same place would find no complete group
   within 150 um.
 - The group ties stay movable for their spacing rule, and legal placement
-  put some up to 83.3 um from their group; a tie carries only constants.
+  put some up to 92.5 um from their group; a tie carries only constants.
 - The plan's figure of about 90 groups and 14,100 um2 was wrong for this
-  layout: it has 201 groups and 31,436 um2 (run spares_01).
+  layout: it has 199 groups and 31,124 um2 (runs spares_01 and
+  signoff_11).
 - The hold buffers on the block copies' paths (377 in release 2.0.1) stay:
   ``scan_clk`` launches and captures those registers in shift, which the
   crossing exceptions from ``fe_clk`` do not cover, and the kit's scan flop
@@ -125,12 +132,10 @@ b1ba3e4, and release 1.2.1 changed it only through its ECO patch.
 - In Verilator with the kit's cell models the synthesized netlist fails the
   bench from an ordering of the kit's flop primitives (run
   gatesim_verilator); sign-off's own gate simulation passes.
-- The power by unit and kind of release 2.1 (run power_04) was measured on
-  the development build of the release layout, which its base record
-  matches, not in the run of record; release 2.0.1 was not measured so.
+- The power by unit and kind was measured for release 2.1 (run power_04,
+  on the development build of that layout) and not for release 2.2.
 - Synthesis names the PLL side's gate enable register after the port that
-  it drives (``u_clock_switch.rate_ack``, ``pll_enable`` in the RTL), and
-  the crossing entry names it so.
+  it drives (``u_clock_switch.rate_ack``, ``pll_enable`` in the RTL).
 
 ## Building and testing
 
@@ -146,12 +151,13 @@ floorplan, scan-chain, spare and pin checks, runs the spare check on four
 scratch edits that it must fail or pass, runs sign-off's early check and
 proves the placed netlist equal to the RTL. Every layout stage that it
 builds checks its constraints' exceptions against the flow's and the modes'.
-It took 25 minutes on commit a2621f4, beside a layout build.
+It took 12 minutes on commit 5795858, beside the own checks of a release
+run, within the 20-minute aim.
 
 `make signoff` builds the block from a clean checkout to GDS, runs its own
 checks (the spare check and the base record check among them) and the
-sign-off (`signoff/gps_correlator.toml`), in about 112 minutes at
-eight threads and eight sign-off jobs (run signoff_10). Build the release
+sign-off (`signoff/gps_correlator.toml`), in about 60 minutes at
+eight threads and eight sign-off jobs (run signoff_11). Build the release
 at `THREADS=8`: the base record holds only at that thread count. `make
 base-record-write` writes a new record from a build's final database, for a
 new release; `make spare-hop` times one hop of each spare gate at the full
@@ -170,7 +176,9 @@ Release 1.2.1 is built from its own commit:
 
 which rebuilds release 1.1, builds the ECO layout on it in
 `build/saturation/` and signs off both, in about 135 minutes (run
-signoff_05).
+signoff_05). That ECO's patch, scripts and sign-off configuration are also
+kept in `eco/release_1_2_1/` and `tools/eco/release_1_2_1/`, as they stood
+at that commit; they run only there, outside the build and CI.
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python
@@ -188,6 +196,7 @@ which step it runs.
 | `constraints/` | SDC by mode (`high_rate`, `low_rate`, `scan_shift`) and the flow's SDC |
 | `flow/` | floorplan generator, power grid, scan, clock tree, routing, ECO and check scripts |
 | `tools/` | everything that names a particular tool |
+| `eco/` | the ECO of release 1.2.1, kept as it ran at commit 333fbca |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table, run records, the layout pictures, the sign-off figures and the base record of the release layout |
