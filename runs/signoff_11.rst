@@ -112,6 +112,7 @@ The ``fe_clk`` gate opened at the reset starts only when the start was at
 low rate. The spare check found 199 groups complete and every synthesized
 cell within 128.6 um of one, with ties up to 92.5 um from their group's
 centre. The base record check found the rebuild equal to the record of
-commit 4868236's development build in every class. The exception check
+commit 4868236's development build in every class, and the final DEF and
+netlist of both release runs are byte for byte the development build's. The exception check
 passed at all nine layout stages. The power by unit and kind was not
 measured on this layout.
