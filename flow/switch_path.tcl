@@ -40,7 +40,8 @@ proc switch_path {port} {
 # Every arc of a path as {from to cell rise fall up down}: the arc's rise and
 # fall delay, and the arrival of the port's rising (up) and falling (down)
 # edge after it. The difference of the two arrivals at the end is the
-# duty-cycle distortion of the path.
+# duty-cycle distortion of the path. Delays are rounded to 0.1 ps, as the
+# SDF gives them to the simulation.
 proc path_arcs {path} {
   set arcs {}
   set up 0.0
@@ -48,8 +49,8 @@ proc path_arcs {path} {
   set up_sense rise
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
     set edge [get_timing_edges -from $from -to $to]
-    set rise [get_property $edge delay_max_rise]
-    set fall [get_property $edge delay_max_fall]
+    set rise [format %.4f [get_property $edge delay_max_rise]]
+    set fall [format %.4f [get_property $edge delay_max_fall]]
     if {[get_property $edge sense] eq "negative_unate"} {
       set up_sense [expr {$up_sense eq "rise" ? "fall" : "rise"}]
     }

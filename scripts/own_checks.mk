@@ -53,11 +53,12 @@ RATE_SDF_DIR = $(CHECKS_DIR)/sdf
 RATE_LIBS_ss_100C_1v60 = $(SLOW_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro).lib)
 RATE_LIBS_ff_n40C_1v95 = $(FAST_CELL_LIB) $(foreach macro,$(SRAM_MACROS),$(RATE_VIEWS)/$(macro)_fast.lib)
 
-$(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/write_sdf.tcl flow/switch_path.tcl constraints/electrical.sdc | $(STAMPS)/views.$(VIEWS_HASH)
+$(RATE_SDF_DIR)/%.sdf: $(RATE_DB) $(RATE_SPEF_DIR)/gps_correlator_%.spef flow/write_sdf.tcl flow/switch_path.tcl scripts/sdf_path.py constraints/electrical.sdc | $(STAMPS)/views.$(VIEWS_HASH)
 	mkdir -p $(RATE_SDF_DIR)
 	SDF_LIBS="$(RATE_LIBS_$*)" SDF_DB=$(RATE_DB) SDF_SPEF=$(RATE_SPEF_DIR)/gps_correlator_$*.spef SDF_SDC=constraints/electrical.sdc \
 	SDF_FILE=$@ SDF_REPORT=$(RATE_SDF_DIR)/$*_stages.txt \
 	  $(call run_router,flow/write_sdf.tcl,$(RATE_SDF_DIR)/$*.log) || { rm -f $@; exit 1; }
+	python3 scripts/sdf_path.py --sdf $@ --stages $(RATE_SDF_DIR)/$*_stages.txt >> $(RATE_SDF_DIR)/$*_stages.txt || { rm -f $@; exit 1; }
 
 # $(1): corner
 define rate_switch_timed
@@ -93,6 +94,34 @@ $(RATE_SDF_DIR)/swaps_%.txt: $(RATE_SDF_DIR)/%.sdf scripts/pll_path_swaps.tcl fl
 pll-swaps: $(SWAP_CORNERS:%=$(RATE_SDF_DIR)/swaps_%.txt) scripts/pll_path_swaps.py
 	python3 scripts/pll_path_swaps.py --instances $(SWAP_INSTANCES) --out $(RATE_SDF_DIR)/swaps.txt \
 	  $(foreach corner,$(SWAP_CORNERS),--corner $(corner) $(RATE_SDF_DIR)/swaps_$(corner).txt $(RATE_SDF_DIR)/$(corner)_stages.txt)
+
+# A study, not a check: a search over the cells of the whole PLL path, each
+# chain stage and the combining gate, for the set with the least distortion
+# at both corners on the routed wires of the layout that SEARCH_DB names.
+# Only cells that fit beside their neighbours are offered: the inner
+# stages have 3.22 um or more of room except pll_chain_9 (2.76 um). The
+# switch gate keeps nand3b_2, since a new size of it moved the path by 4 ps
+# on average once the ECO had routed it again (run duty_cycle_01).
+SEARCH_DB ?= $(RATE_DB)
+SEARCH_SPEF_DIR ?= $(RATE_SPEF_DIR)
+SEARCH_DIR ?= $(CHECKS_DIR)/pll_search
+SEARCH_INNER = inv_2,inv_4,inv_6,clkinv_2,clkinv_4
+SEARCH_CELLS = pll_chain_0=inv_1,inv_2,clkinv_1,clkinv_2 \
+  $(foreach stage,1 2 3 4 5 6 7 8,pll_chain_$(stage)=$(SEARCH_INNER)) pll_chain_9=inv_2,inv_4,clkinv_2 \
+  pll_chain_10=$(SEARCH_INNER) \
+  pll_chain_11=inv_1,inv_2,inv_4,clkinv_1,clkinv_2,clkinv_4 \
+  u_clock_switch.u_pll_gate=nand3b_2 u_clock_switch.u_combine=nand3_2,nand3_4
+
+# $(1): corner
+search_command = SWAP_LIBS="$(RATE_LIBS_$(1))" SWAP_DB=$(abspath $(SEARCH_DB)) \
+  SWAP_SPEF=$(abspath $(SEARCH_SPEF_DIR))/gps_correlator_$(1).spef SWAP_SDC=constraints/electrical.sdc \
+  SWAP_SETS="$(SEARCH_CELLS)" $(call run_router,scripts/pll_path_swaps.tcl,/dev/stdout)
+
+.PHONY: pll-search
+pll-search: | $(STAMPS)/views.$(VIEWS_HASH)
+	python3 scripts/pll_path_search.py --work $(SEARCH_DIR) --out $(SEARCH_DIR)/search.txt --chosen $(SEARCH_DIR)/chosen.txt --ranked $(SEARCH_DIR)/ranked.txt $(SEARCH_ARGS) \
+	  $(foreach entry,$(SEARCH_CELLS),--instance $(subst =, ,$(entry))) \
+	  $(foreach corner,$(SWAP_CORNERS),--corner $(corner) '$(call search_command,$(corner))')
 
 # No unknown control output after both resets at their minimum length, on
 # the RTL or on RESET_NETLIST

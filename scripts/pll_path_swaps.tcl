@@ -1,9 +1,9 @@
 # Duty-cycle distortion of the pll_clk path to the switch output at one
 # corner, for every set of cells that the end stages of the PLL chain and
-# the two switch gates could take in place. The routed wires stay as they
-# are, so the figures hold for the wires of this layout, and a layout that
-# took a set would move them by its own routing. The database is not
-# written.
+# the two switch gates could take in place, or for the sets listed in
+# SWAP_LIST. The routed wires stay as they are, so the figures hold for the
+# wires of this layout, and a layout that took a set would move them by its
+# own routing. The database is not written.
 
 foreach lib $::env(SWAP_LIBS) {
   read_liberty $lib
@@ -11,6 +11,7 @@ foreach lib $::env(SWAP_LIBS) {
 read_db $::env(SWAP_DB)
 read_spef $::env(SWAP_SPEF)
 source $::env(SWAP_SDC)
+set sta_preset_clear_arcs_enabled 1
 source [file join [file dirname [info script]] .. flow switch_path.tcl]
 
 proc distortion {} {
@@ -59,7 +60,22 @@ proc combinations {lists} {
   }
   return $result
 }
-foreach set [combinations $choices] {
+# SWAP_LIST: one set a line, a cell for each instance in SWAP_SETS order
+if {[info exists ::env(SWAP_LIST)]} {
+  set sets {}
+  set list [open $::env(SWAP_LIST)]
+  while {[gets $list line] >= 0} {
+    if {[llength $line] != [llength $instances]} {
+      puts "PLL SWAPS FAIL: unparsed set: $line"
+      exit 1
+    }
+    lappend sets $line
+  }
+  close $list
+} else {
+  set sets [combinations $choices]
+}
+foreach set $sets {
   foreach inst $instances cell $set {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
     if {$master eq "NULL"} {
