@@ -343,19 +343,24 @@ check-clocks: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
 	done
 	python3 flow/check_clocks.py $(FINAL_DIR)
 
-# The own checks and the whole sign-off on the final layout. Every check
-# runs even when an earlier one fails, and the target fails if any did. The
-# sign-off takes most of an hour, so it writes only to its log and report,
-# and a lock keeps to one run at a time. SIGNOFF_ARGS=--record renews the
-# figures in runs/ after a change that moves them.
+# The own checks and the whole sign-off. The hand-off layout is the ECO's
+# (release 2.2.1): its own checks and the sign-off run on it, and the
+# base record, the chain check and the pin check on the release's rebuilt
+# layout, which is the ECO's start. Every check runs even when an earlier one fails, and
+# the target fails if any did. The sign-off takes most of an hour, so it
+# writes only to its log and report, and a lock keeps to one run at a
+# time. SIGNOFF_ARGS=--record renews the figures in runs/ after a change
+# that moves them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH)
+HANDOFF_CONFIG = signoff/gps_correlator_duty_cycle.toml
+signoff: $(STAMPS)/final_report.$(FINAL_REPORT_HASH) duty-cycle
 	status=0; \
-	$(MAKE) --no-print-directory -k views own-checks check-clocks check-chains || status=1; \
+	$(MAKE) --no-print-directory -k check-chains check-pins base-record base-record-fault || status=1; \
+	$(MAKE) --no-print-directory duty-checks || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	flock --nonblock $(SIGNOFF_OUT)/whole.lock \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
+	  signoff run $(HANDOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole \
 	  > $(SIGNOFF_OUT)/whole.log 2>&1 || status=1; \
 	tail -n 5 $(SIGNOFF_OUT)/whole.log; \
 	exit $$status
@@ -414,3 +419,6 @@ include scripts/exception_study.mk
 
 # Spare cells and the base record
 include scripts/spare_checks.mk
+
+# The duty-cycle ECO of release 2.2.1
+include flow/duty_cycle.mk

@@ -1,4 +1,12 @@
-# Modes, macros, scan and crossings of gps_correlator
+# Time-outs, modes, macros, scan, crossings and the gated-clock bench of
+# gps_correlator, for the release and its ECO
+
+# Time-outs of the sign-off's tools, twice their defaults. The rtl check's
+# reading of the RTL took 5.2 to 5.7 minutes beside other work and 7.3 to 8
+# minutes in whole runs at eight and six jobs, against 15 minutes at the
+# default; twice that leaves 3.7 times the slowest reading. Its longest
+# solver run took 99 s against 180 s at the default (run rtl_check_01).
+patience = 2
 
 # Modes, the main one first
 
@@ -90,3 +98,19 @@ reason = "Gray-coded FIFO pointers, one bit changing per word, and each side's a
 scheme = "qualified"
 from = ["u_host_link.u_*_fifo.storage"]
 reason = "a FIFO word is written before the Gray write pointer moves past it, and is read only once the synchronized pointer shows it"
+
+# Gated-clock activity, checked in every clock gate cell of the top-level
+# testbench's runs. A pulse passed while enable and scan_en are low fails the
+# run. Every lane gate is shut for over 2,000 cycles in each of these runs.
+# In the idle run's idle window (the times that it prints) a gate that
+# passes more than 2% of its clock's edges fails the run.
+[[extra_bench]]
+top = "gate_activity_tb"
+files = [
+  "tb/models/sram_1rw1r_model.sv",
+  "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+  "tb/gps_correlator_tb.sv",
+  "tests/gate_activity_tb.sv",
+]
+plusargs = ["+test=workload", "+test=rate_switch", "+test=idle +idle_start_ns=9414 +idle_end_ns=48514"]
