@@ -279,6 +279,24 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - 0
      - 0
      - 607,580
+   * - `duty_cycle_01 <duty_cycle_01.rst>`_
+     - 1be954c to c71e4b8
+     - the core_clk duty cycle of release 2.2: cause, the ECO on its routed database, 1,109 trials of cell sets through the router, the table that passes the timed rate-switch check at both corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff_12 <signoff_12.rst>`_
+     - c71e4b8 (release 2.2.1; RTL 4868236)
+     - make signoff from a clean checkout beside the working one: release 2.2 rebuilt, the duty-cycle ECO on it, SIGNOFF PASS, 30 passed; every own check passes, the timed pulse among them
+     - +1.244 (low_rate +3.961, scan_shift +6.720)
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 607,589
    * - `power_04 <power_04.rst>`_
      - f2da112 (layout of release 2.1)
      - power by unit and kind of release 2.1 in three windows at tt and ss
@@ -307,8 +325,9 @@ clock tree exists. Area is standard-cell area without taps and macros.
      - n/a
      - n/a
 
-``signoff.csv`` holds the main figures of release 2.2 (``gps_correlator``),
-written in ``signoff_11``. The rows of the retired ECO configuration of
+``signoff.csv`` holds the main figures of release 2.2.1, the duty-cycle
+ECO (``gps_correlator_duty_cycle``), written in ``signoff_12``, and of
+release 2.2 (``gps_correlator``), written in ``signoff_11``. The rows of the retired ECO configuration of
 release 1.2.1 (``gps_correlator_saturation``, written in ``signoff_05``) were
 removed; release 1.2.1's commit keeps them, and release 1.1's rows are in the
 history too. The sign-off command's record check compares later runs with
