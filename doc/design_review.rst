@@ -684,9 +684,11 @@ the plan carries the fixes.
        the balance of its rising and falling edges by about 4 ps at ss.
      - moderate
      - The timed rate-switch check runs at both corners on every release
-       2.0 layout, with the sign of the change stated.
-     - ``make rate-switch-ss rate-switch-ff`` (the open item
-       ``rate_switch_pulse_timed``)
+       layout, with the sign of the change stated. Release 2.2.1 sizes the
+       combining gate for the root that it drives (``nand3_4``) and
+       balances the chain against it by an ECO on the routed wires.
+     - ``make rate-switch-ss rate-switch-ff`` (runs duty_cycle_01 and
+       signoff_12)
    * - G3
      - ``slot_write`` on the lane clock: a ``START`` from idle, or after an
        ``ABORT`` once the lane gate has closed, needs ``slot_write`` loaded at

@@ -13,11 +13,37 @@ timing are written by ``make handoff-tables`` from the final database, its
 reports and the hand-off views, and each title names the run that made it
 (*Runs*). ``make doc-tables RUN=name`` copies them into ``doc/tables``, where
 they are kept with the notes. The tables in this tree describe the layout
-of release 2.2 (run signoff_11, commit 69dedcc); those of release 2.1 are
+of release 2.2.1 (run signoff_12, commit c71e4b8); those of release 2.2 are
+in the tree of commit 1be954c, those of release 2.1 are
 in the tree of commit cd2dc51, those of release 2.0.1 in the tree of commit
 a0108f9, those of release 2.0 in the tree of commit
 354d836, and those of release 1.2.1 in the tree of commit 9b7fff0. Figures in the text that do not come from
 those tables name their run.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 is an ECO on the routed layout of release 2.2 that balances
+the rising and falling delays of the ``pll_clk`` path to the switch
+output, so that no ``core_clk`` pulse is narrower than half the high-rate
+period at either corner (section Rate switch). The switch's combining gate
+and eight stages of the PLL chain take new sizes, and the combining gate
+moves 2.3 um within its row; no other cell changes or moves, and only the
+19 nets of those cells are routed again. Ports, pin shapes and places,
+outline, macros, straps, clocks, modes, constraints and the netlist's logic
+are those of release 2.2. For the chip:
+
+- Clock insertion: ``core_clk`` reaches its registers from the switch in
+  3.237 ns at most in high rate and 3.173 ns in low rate at ss
+  (release 2.2: 3.301 and 3.278 ns), since the larger combining gate drives
+  the tree's root faster. The insertion table and the Liberty views carry
+  the new figures. The path from the ``pll_clk`` pin to the switch gate is
+  outside that budget and now takes about 1.8 ns at ss.
+- Hold in scan shift at ff falls to +0.063 ns (release 2.2: +0.092 ns),
+  since ``core_clk`` reaches the core's registers earlier there too.
+- A later metal-only fix starts from this layout: a rebuild with ``make
+  final THREADS=8``, which the base record check compares with release 2.2's
+  record, then the ECO by ``make duty-cycle``.
 
 Release 2.2
 -----------
@@ -224,19 +250,18 @@ asynchronous, so the chip's power control must synchronize ``rate_ack``
 before it reads it. A switch settles within 4 cycles of the outgoing clock
 and 4 of the incoming one, at most 171 ns, and no ``core_clk`` pulse is
 narrower than 6.1095 ns (*Interface*, section Rate switch). In run
-``signoff_11`` the rate-switch check made 600 switches and 600 re-switches,
+``signoff_12`` the rate-switch check made 600 switches and 600 re-switches,
 ``rate_sel`` changed back 0 to 200 ns after ``rate_ack`` had followed, on
 the routed netlist. The two gates were never open together, and
 ``rate_ack`` changed once for each change of ``rate_sel``. Without delays
 the narrowest pulse was 6.1095 ns. With the SDF delays of the slow and the
-fast corner it was 6.0010 ns (ss) and 6.1055 ns (ff), 108.5 and 4.0 ps short
-of the limit (release 2.1: 6.0185 and 6.1033 ns, release 2.0.1: 6.0016 and
-6.1079 ns, release 2.0: 6.0946 and 6.1044 ns, release 1.2.1: 6.1039 and
-6.1069 ns). That miss is open. Part
-of it is the pin driver that the constraints assume (``buf_2``), which
-passes the rising edge of ``pll_clk`` 19 ps (ss) and 11 ps (ff) later than
-the falling one, so a chip clock buffer with more even edges narrows the
-pulses less.
+fast corner it was 6.1095 ns (ss) and 6.1094 ns (ff), within the
+simulation's 0.1 ps step of the limit. That balance holds for an ideal
+50% ``pll_clk`` driven into the pin by the ``buf_2`` that the constraints
+assume, whose rising edge reaches the first stage 10 ps (ss) and 6 ps (ff)
+later than its falling edge, and the chain takes that offset back. A chip
+clock buffer with other edges, or a PLL whose duty cycle is not exactly
+50%, narrows one phase of every pulse by the difference.
 
 To go to low rate:
 
@@ -338,7 +363,7 @@ the only test mode that is timed and signed off, and its slack as the
 hand-off views give it is in section Hand-off views. The shift constraints
 hold ``scan_en`` at 1, so its change between shift and capture is timed
 only in the layout flow's constraints, and capture itself is not timed. In
-run ``signoff_11`` the scan flush check shifted a pattern through all 16
+run ``signoff_12`` the scan flush check shifted a pattern through all 16
 chains with the functional clocks running.
 
 Spare cells
@@ -360,7 +385,8 @@ apart, since a tie gives only constants.
 A fix made in metal alone fits the masks only on the release's base: a
 rebuild with ``make final THREADS=8`` on the tool versions of
 ``tools/README.rst``, which the base record check in ``make signoff``
-compares with the release's record, class by class.
+compares with the release's record, class by class, followed by the
+duty-cycle ECO of release 2.2.1 (``make duty-cycle``, always on 4 threads).
 
 Power
 -----
@@ -375,7 +401,7 @@ straps across the full width of the block, where the chip's grid joins it.
 The specification allows 3% static IR drop per rail, with each SRAM at
 4 mW. The drop counts from the chip's supply to the rails of the cells, so
 the chip's grid and the block share it, because their drops add. In run
-``signoff_11`` the sign-off measured at most 0.041% on either rail
+``signoff_12`` the sign-off measured at most 0.041% on either rail
 inside the block, with the grid fed at every met5 strap of each rail. The
 chip's grid may therefore drop up to 2.95% per rail (53 mV) from its supply
 to the straps, provided it joins every strap. A chip grid that joins fewer

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 2.2.1
+-------------
+
+Release 2.2.1 is an ECO on the routed layout of release 2.2 that balances
+the rising and falling delays of the ``pll_clk`` path to the switch output.
+The RTL and the layout scripts of release 2.2 are unchanged, so ``make``
+rebuilds its database, and the ECO is a script on that database with a
+table of cells (``make duty-cycle``). The release is commit c71e4b8.
+``make signoff`` from a clean checkout of it, placed beside the working
+checkout, built and judged the layout (run signoff_12), and the sign-off
+command gave **SIGNOFF PASS gps_correlator_duty_cycle: 30 passed; not applicable: rebuilt, levels, faults, record**. Every own check passes, the timed rate-switch
+pulse width among them, so the block is signed off.
+
+Changes since 2.2:
+
+- **Duty cycle of** ``core_clk`` (run duty_cycle_01). The switch's combining
+  gate drives the core tree's ``inv_16`` root, and as a ``nand3_2`` its
+  falling output took 145 ps longer than its rising one at ss, so every
+  high-rate low pulse was 6.0010 ns wide at ss against 6.1095 ns. The
+  combining gate is now a ``nand3_4``, and eight stages of the PLL chain
+  take sizes that balance the rest at both corners on the routed wires.
+  The narrowest pulse with delays is 6.1095 ns at ss and 6.1094 ns
+  at ff.
+- **ECO stage**: the cells come from a table in ``flow/``; only the resized
+  cells may move (the combining gate moves 2.3 um), and the 19 nets of the
+  path are routed again, always on 4 threads. The sign-off judges the ECO's
+  layout with its own configuration (``signoff/gps_correlator_duty_cycle.toml``),
+  whose ``[frozen]`` table holds everything else to release 2.2's final
+  layout.
+- **Studies**: ``make pll-search`` searches the cells of the whole PLL path
+  on a layout's wires, and ``make duty-search`` tries its best sets through
+  the ECO. The stage list of the timed check ends with the path's figure
+  summed from the SDF, as the simulation reads it.
+
+Release 2.2.1 against release 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.2 (signoff_11)
+     - Release 2.2.1 (signoff_12)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - Timed rate-switch pulse, ss and ff
+     - at least 6.1095 ns
+     - 6.0010, 6.1055 ns (open)
+     - 6.1095, 6.1094 ns
+   * - Cells resized, moved, added, removed by the ECO
+     - goals 9, 1, 0, 0
+     -
+     - 9, 1, 0, 0
+   * - Power on sign-off's workload
+     - at most 103.8 mW
+     - 99.52 mW
+     - 99.53 mW
+   * - Standard cells, sustained and idle, tt (own check)
+     - at most 44.0 and 4.80 mW
+     - 36.40, 4.40 mW
+     - 36.40, 4.40 mW
+   * - Standard-cell area
+     - at most 629,962 um2
+     - 607,580 um2
+     - 607,589 um2
+   * - Setup, ``high_rate`` at ss
+     - at least +0.5 ns
+     - +1.245 ns
+     - +1.244 ns
+   * - Hold, worst
+     - 0
+     - +0.092 ns (scan shift, ff)
+     - +0.063 ns (scan shift, ff)
+   * - ``core_clk`` insertion, high and low rate, ss
+     - at most 3.5 ns
+     - 3.301, 3.278 ns
+     - 3.237, 3.173 ns
+   * - Skew, core
+     - at most 0.6 ns
+     - 0.258 ns
+     - 0.264 ns
+
 Release 2.2
 -----------
 

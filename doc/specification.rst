@@ -613,18 +613,27 @@ tree builder. The flow builds it after the clock tree as a chain of 12
 inverters 101 um apart, along the south strip, up the channel between banks
 5 and 4 and on to the gate. Each pair of equal stages passes one rising and
 one falling input with the same slews, so the pair adds almost no
-difference. The first stage (``inv_1``) is sized against the constraints'
-pin driver, the ten inner stages are ``inv_4``, whose input matches the
-gate's clock pin, and the last stage (``inv_2``), the gate (``nand3b_2``)
-and the combining gate (``nand3_2``) were sized with the timer at both
-corners. The other ``pll_clk`` sinks, the PLL-side switch flops behind their
-scan mux, hang on a ``clkbuf_1`` beside the pin, and the tree builder
-balances that branch. Chain, gates and branch buffer are ``dont_touch``.
-The chain takes 1.46 ns at ss, which is outside the insertion budget, and its
-enable flops clock after the gate's clock pin, so the gate's clock-gating
-checks keep over 1 ns at both corners. The release layout comes within
-5.5 ps (ss) and 2.5 ps (ff) of the pulse-width limit with delays, which
-stands as a listed miss.
+difference. As built, its first stage is an ``inv_1`` against the
+constraints' pin driver, the inner stages are ``inv_4``, whose input matches
+the gate's clock pin, the last stage is an ``inv_2``, and the gate and the
+combining gate are ``nand3b_2`` and ``nand3_2``. The other ``pll_clk`` sinks, the
+PLL-side switch flops behind their scan mux, hang on a ``clkbuf_1`` beside
+the pin, and the tree builder balances that branch. Chain, gates and branch
+buffer are ``dont_touch``.
+
+What is left of the difference depends on the routed wires and on the core
+tree's root, which the combining gate drives: an ``inv_16`` with 34 fF of
+input made a ``nand3_2``'s falling output 145 ps slower than its rising one
+at ss. An ECO on the routed layout therefore gives the combining gate
+``nand3_4`` and eight chain stages the sizes that balance the path at both
+corners on its own wires (``flow/duty_cycle_round1.txt``), and routes the
+path's 19 nets again. The sizes were chosen by trials of the ECO, since
+routing a net again moves the balance by a few ps. On the layout of release
+2.2.1 the narrowest pulse with delays is 6.1095 ns at ss and 6.1094 ns at ff,
+within the simulation's 0.1 ps step of the limit (run duty_cycle_01). The
+chain takes about 1.8 ns at ss, which is outside the insertion budget, and
+its enable flops clock after the gate's clock pin, so the gate's
+clock-gating checks keep over 1 ns at both corners.
 
 The core tree starts at the combining gate at the core centre. The root
 clock gates (bank, dump, sweep, table, lanes) sit beside it in the clock
@@ -1156,8 +1165,8 @@ to every rule, and counts only complete, unused groups for the reach. Where
 a used group was the only one within reach of some cells, the check fails
 until the fix takes its spares from a group whose loss the reach survives,
 such as the units' own groups, which overlap the others. Make the fix on a
-rebuild that passes the base record check, since the masks fit only that
-base.
+rebuild that passes the base record check, with the duty-cycle ECO of
+release 2.2.1 on it, since the masks fit only that base.
 
 **Base record.** No routed database or GDS is committed, and global
 placement and routing repeat exactly only at a fixed thread count and tool

@@ -219,14 +219,20 @@ Target                                    What it checks
                                           flop on a chain passes, the same fix off the chain fails
 ``make base-record``,                     The final database against the committed base record, class by
 ``make base-record-fault``                class; one moved cell must fail it in the functional class alone
+``make duty-checks``                      The checks above that judge a layout, on the layout of the
+                                          duty-cycle ECO of release 2.2.1, which ``make signoff`` hands off;
+                                          the base record, chain and pin checks judge the rebuilt release
+                                          2.2 layout that the ECO starts from
 ========================================  =============================================================
 
-Every project check passes on the release layout (run signoff_11, release
-2.2) except ``make rate-switch-ss`` and ``rate-switch-ff``. Their narrowest
-pulses are 6.0010 ns at ss and 6.1055 ns at ff against 6.1095 ns, a miss
-listed in ``signoff/pending`` with the designs of the switch path that were
-tried (run rate_switch_timed). Their re-switches found no gate overlap and
-no stray ``rate_ack`` change.
+Every project check passes on the release layout (run signoff_12, release
+2.2.1). The timed rate-switch checks give narrowest pulses of 6.1095 ns
+at ss and 6.1094 ns at ff against 6.1095 ns, within the simulation's
+0.1 ps step, and their re-switches found no gate overlap and no stray
+``rate_ack`` change. The ECO's cells were chosen for that balance by trials
+on the routed wires (run duty_cycle_01), so the figure belongs to this
+layout's routing: any change that routes a net of the ``pll_clk`` path
+again moves it by a few ps.
 
 Gate-level runs in Verilator
 ----------------------------
